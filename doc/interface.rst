@@ -1,0 +1,335 @@
+Lacebark-CCE ports and registers
+================================
+
+Lacebark-CCE takes 16 lanes of 12-bit pixels from the sensor PHY on the west
+edge, removes column offsets and row banding, and sends 16 corrected pixels a
+cycle to the electron-counting block on the east edge. This document gives what
+is seen at the ports and registers, in enough detail to build a testbench from.
+The internal design is in the plan (doc/plan.rst).
+
+Number formats
+--------------
+
+======================  ========  ===========================================
+Quantity                Format    Bits
+======================  ========  ===========================================
+Raw pixel               u12       12, unsigned
+Column offset           u12.4     16, unsigned, 4 fraction bits
+Corrected pixel         s12.3     16, two's complement, 3 fraction bits
+Segment mean, median    s12.3     16
+Output pixel            s12.3     16
+======================  ========  ===========================================
+
+Ports
+-----
+
+Every port is synchronous to the clock named in its row, except the three reset
+pins, which are asynchronous and are synchronized inside the block.
+
+=================  ====  ======  ========  ===================================================
+Port               Dir   Width   Clock     Function
+=================  ====  ======  ========  ===================================================
+rx_clk             in    1       --        forwarded sensor clock, 1.0 GHz ±100 ppm
+rx_rst_n           in    1       async     sensor-port reset, active low
+rx_data            in    192     rx_clk    lane L in bits 12L+11:12L, sampled on the rising edge
+core_clk           in    1       --        core clock, 1.0 GHz
+core_rst_n         in    1       async     core reset, active low
+out_data           out   256     core_clk  pixel j in bits 16j+15:16j, s12.3
+out_valid          out   1       core_clk  a beat is offered
+out_ready          in    1       core_clk  the sink takes the beat
+out_row_start      out   1       core_clk  first word of a row
+out_row_end        out   1       core_clk  last word of a row
+out_frame_start    out   1       core_clk  first word of the first image row sent in a frame
+out_frame_end      out   1       core_clk  last word of the frame's last image row
+out_row            out   13      core_clk  position of the row in its frame (see Rows and frames)
+apb_clk            in    1       --        register clock, 100 MHz
+apb_rst_n          in    1       async     APB slave reset, active low
+apb_paddr          in    14      apb_clk   byte address
+apb_psel           in    1       apb_clk   APB3
+apb_penable        in    1       apb_clk   APB3
+apb_pwrite         in    1       apb_clk   APB3
+apb_pwdata         in    32      apb_clk   APB3
+apb_prdata         out   32      apb_clk   APB3
+apb_pready         out   1       apb_clk   APB3
+apb_pslverr        out   1       apb_clk   APB3
+scan_en            in    1       --        scan shift enable, 0 in functional mode
+scan_in            in    16      --        scan chain inputs
+scan_out           out   16      --        scan chain outputs
+=================  ====  ======  ========  ===================================================
+
+All outputs come straight from flip-flops. In functional mode scan_en must be 0.
+scan_in is not read and scan_out is 0 in the RTL, since the chains are stitched
+in the layout.
+
+Sensor link
+-----------
+
+Each rx_clk cycle carries one 12-bit word on every lane. Word k of a row holds
+columns 16k to 16k+15, with column 16k+L on lane L, so a row of 4096 columns is
+256 words. Before each row every lane sends a preamble and a code word inside the
+row blanking:
+
+==========  ==========================================================
+Word        Value
+==========  ==========================================================
+1           0xFFF
+2           0x000
+3           0x000
+4           code word
+5 to 260    the 256 pixel words of the row (none after 0xA00)
+==========  ==========================================================
+
+============  =======================================================
+Code word     Meaning
+============  =======================================================
+0xC00         first row of a frame, image row (frame start)
+0xD00         first row of a frame, shielded row (frame start)
+0x800         image row
+0x900         shielded row
+0xA00         end of frame, no row follows
+============  =======================================================
+
+A lane searches for the preamble only between rows, because pixel words can
+hold the same values. Each lane takes its own cycle of the code word, and the
+lanes are aligned to the latest one. Lanes may be skewed by up to three words
+from the earliest lane. The code window of a row closes three cycles after the
+first lane's code word. The window is a sync error when any lane has not
+sent its code word by then, when a code word has a nonzero low byte or an
+upper nibble other than 8, 9, 0xA, 0xC or 0xD, or when the lanes' code words
+differ. After every window, except a good 0xA00, every lane skips the next 256
+words before it searches again, so that pixel data is never taken for a
+preamble.
+
+The sensor must keep at least 16 words of blanking between the last pixel word
+of a row and the first pixel word of the next one, the preamble included, and
+must send the frame-end code within 200 rx_clk cycles of the last pixel of the
+frame's last row. Each frame must start with at least one shielded row, or else
+leave a gap at least 144 words long before its frame-start preamble. This repays
+the backlog that sink stalls build up at rx_clk +100 ppm (see Output).
+
+Rows and frames
+---------------
+
+A frame opens at a frame-start code (0xC00 or 0xD00) while CTRL.ENABLE is 1.
+At that point the block samples HIT_THRESHOLD, CLIP_LIMIT, UPDATE_WEIGHTS,
+CTRL.UPDATE_ENABLE, CTRL.BANDING_ENABLE and FRAME_TIMEOUT, and keeps these
+values for the whole frame. A register write in the same cycle as the frame
+opens is not seen until the next frame. A frame holds shielded rows first, then
+image rows.
+
+Rows are handled as follows.
+
+* A shielded row updates the offsets and is not sent east.
+* An image row is corrected, updates the offsets, and is sent east. If the row
+  buffer that it needs is still being read out, the row is dropped whole: it
+  still updates the offsets but none of its words is sent, DROPPED_ROW_COUNT
+  increments and STATUS.ROW_OVERRUN is set.
+* A row code (0x800 or 0x900) with no open frame is ignored.
+* A shielded row after an image row of the same frame is a sync error. The row
+  is ignored and the frame stays open.
+* A sync-error window (see Sensor link) drops its row. The frame stays open.
+
+Every sync error sets STATUS.SYNC_ERROR and increments SYNC_ERROR_COUNT.
+
+out_row gives each sent row's position in its frame: the number of code windows
+of the frame before this row, counting its shielded rows, image rows, and rows
+lost to sync errors or overruns. The frame-start row is row 0. The count wraps
+at 8192. A sink can therefore place every row even when rows are dropped.
+
+out_frame_start is set on the first word of the first image row that is sent
+in the frame, which is not always the frame's first image row.
+
+A frame closes normally at the code 0xA00. FRAME_COUNT then increments, and if
+the row window just before the 0xA00 was an image row that is sent, its last
+word carries out_frame_end. A frame whose last row was dropped has no
+out_frame_end, and the sink sees the next frame's out_frame_start instead.
+A frame also closes, with a sync error and without out_frame_end, on any of:
+
+* a frame-start code while it is open (the new frame then opens if ENABLE is 1);
+* rx_rst_n;
+* FRAME_TIMEOUT x 256 core_clk cycles with no code window.
+
+A code 0xA00 with no open frame is ignored. Clearing CTRL.ENABLE lets the open
+frame run to its end, and no new frame opens. Setting it takes effect at the
+next frame-start code, so no partial frame is ever sent.
+
+Processing
+----------
+
+For column c of a row, with raw pixel p and offset o read from the offset
+table (o is taken as a 17-bit signed value):
+
+.. code-block:: text
+
+   d         = 16*p - o
+   corrected = d >>> 1                      (arithmetic shift, 16-bit result)
+
+A pixel of an image row is a hit when corrected >= HIT_THRESHOLD (signed).
+
+**Offset update.** While UPDATE_ENABLE is 1, every pixel of every row of an
+open frame updates its offset, except hits. The shift w is
+UPDATE_WEIGHTS.SHIELDED_SHIFT in shielded rows and IMAGE_SHIFT in image rows.
+
+.. code-block:: text
+
+   r     = the low w bits of ROW_SEQUENCE, in reverse bit order
+   step  = (d + r) >>> w
+   step  = max(-CLIP_LIMIT, min(CLIP_LIMIT, step))
+   o_new = max(0, min(65535, o + step))
+
+ROW_SEQUENCE is a 16-bit count, cleared by core_rst_n, that increments at the
+end of every row of an open frame that reaches the column correction (shielded,
+image or dropped by an overrun). Because r runs through every value from 0 to
+2^w - 1 over 2^w rows, the mean step is d / 2^w with no dead band, and a column
+with a constant input settles at exactly 16 p. For example, with w = 6, o = 1600
+and p = 101, d = 16 and the offset rises by one LSB in 16 rows of every 64 until
+it reaches 1616. An update is written back before the same column is read in
+the next row.
+
+**Segment statistic.** A segment is 16 consecutive words (256 columns), so a
+row has 16 segments. For each word of a sent image row, take the 16 corrected
+pixels and let n be the number that are not hits. Sort the non-hits in
+ascending order, and take c = n div 2 of them starting at rank (n - c) div 2
+(rank 0 is the lowest). Their sum and c add into the segment's sum and count.
+At the end of the segment:
+
+.. code-block:: text
+
+   mean = sign(sum) * floor((2*|sum| + count) / (2*count))   (nearest, ties away from zero)
+
+A segment with a count of zero is empty. Example: a word with pixels 10, 20,
+..., 140 and two hits has n = 14 and c = 7, so ranks 3 to 9 (40 to 100) are
+summed.
+
+**Row banding.** With m nonempty segments, sort their means in ascending order
+and take a = rank (m - 1) div 2 and b = rank m div 2. The median is
+(a + b) >>> 1. When m is 0 the median is 0 and EMPTY_ROW_COUNT increments.
+If the frame's BANDING_ENABLE is 0 the median is taken as 0.
+
+**Output pixel.** out = clamp(corrected - median, -32768, 32767).
+
+Output
+------
+
+The east port is a valid/ready stream. A beat is taken in a cycle where
+out_valid and out_ready are both 1. A row is 256 beats, in word order, the
+first with out_row_start and the last with out_row_end. While out_valid is 1
+and out_ready is 0, out_valid stays 1 and out_data, the four marks and out_row
+stay unchanged. out_valid does not depend on out_ready in the same cycle.
+
+With the sink always ready, a row leaves at one beat a cycle, and its first
+beat leaves at most 48 core_clk cycles after the rx_clk edge that captured the
+row's last pixel. The sink may hold out_ready low for up to 16 cycles in every
+row without any row being dropped, provided the sensor keeps to the blanking
+rules above. Longer stalls end in dropped rows (ROW_OVERRUN).
+
+Resets
+------
+
+Each reset pin must be held low for at least 40 ns with all three clocks
+running. The resets may be asserted alone or together, in any order.
+
+============  ====================================================================
+Reset         Effect
+============  ====================================================================
+rx_rst_n      Clears the sensor port. The core drops the row in progress (its
+              offset updates so far stay), and an open frame closes with a sync
+              error. Rows already complete in the row buffers are still sent.
+              After the reset the lanes search for a preamble, and the engine
+              waits for a frame-start code.
+core_rst_n    Clears the core: registers to their reset values, counters and
+              STATUS to 0, every row in flight. out_valid is 0 from the third
+              core_clk edge after the pin falls until a new row is ready. While
+              the core is in reset the sensor port discards every word, and
+              every APB access ends with PSLVERR. Offset table contents are
+              kept. After the reset the engine waits for a frame-start code.
+apb_rst_n     Clears the APB slave. apb_pready is 0 while the slave is in reset.
+              A transfer in progress is abandoned: a write that had already
+              been passed to the core may or may not be performed. Registers
+              keep their values.
+============  ====================================================================
+
+An APB transfer may start in the first apb_clk cycle after any reset ends; the
+slave holds apb_pready low until it can complete the transfer. A request from
+before a reset is never carried out after it.
+
+APB
+---
+
+The slave follows APB3. apb_pready is held low for several apb_clk cycles while
+each access crosses to core_clk and back (typically 5 to 7). apb_paddr[1:0] are
+ignored. An access to an address that is not listed below reads 0 and writes
+nothing, without error. apb_pslverr is set, with apb_prdata 0, in these cases:
+
+* any access while the core is in reset, or a transfer that core_rst_n
+  interrupts;
+* an OFFSET access unless CTRL.ENABLE is 0 and STATUS.IDLE is 1 when the core
+  handles it. The access then changes nothing.
+
+Registers
+---------
+
+=============  =================  ======  ================================================
+Offset         Name               Access  Contents
+=============  =================  ======  ================================================
+0x000          CTRL               RW      see below
+0x004          STATUS             RO/W1C  see below
+0x008          HIT_THRESHOLD      RW      [15:0] s12.3, reset 0x7FFF
+0x00C          CLIP_LIMIT         RW      [15:0] u12.4 largest step, reset 0x0200
+0x010          UPDATE_WEIGHTS     RW      [3:0] SHIELDED_SHIFT, reset 3; [11:8] IMAGE_SHIFT, reset 6
+0x014          FRAME_TIMEOUT      RW      [15:0] in units of 256 core_clk cycles, reset 0x1000; 0 acts as 1
+0x020          FRAME_COUNT        RO      frames closed by their end code
+0x024          ROW_COUNT          RO      image rows sent (counted at the beat with out_row_end)
+0x028          HIT_COUNT          RO      hits in sent image rows
+0x02C          SYNC_ERROR_COUNT   RO      sync errors
+0x030          DROPPED_ROW_COUNT  RO      image rows dropped by ROW_OVERRUN
+0x034          EMPTY_ROW_COUNT    RO      rows whose median had no nonempty segment
+0x2000-0x3FFC  OFFSET             RW      word w: column 2w in [15:0], column 2w+1 in [31:16]
+=============  =================  ======  ================================================
+
+Unlisted bits read 0. The counters are 32 bits and wrap.
+
+CTRL
+
+=====  ===============  =====  =========================================================
+Bit    Name             Reset  Function
+=====  ===============  =====  =========================================================
+0      ENABLE           0      frames open only while 1 (see Rows and frames)
+1      UPDATE_ENABLE    1      offsets are updated
+2      BANDING_ENABLE   1      the row median is subtracted
+3      CLEAR_COUNTERS   0      writing 1 clears the six counters; reads 0
+=====  ===============  =====  =========================================================
+
+STATUS
+
+=====  ===============  ======  ========================================================
+Bit    Name             Access  Function
+=====  ===============  ======  ========================================================
+0      IDLE             RO      no frame is open and no row is in the block or at the port
+1      FRAME_ACTIVE     RO      a frame is open
+8      SYNC_ERROR       W1C     a sync error has occurred
+9      FIFO_OVERFLOW    W1C     the sensor port's FIFO was full and a word was lost
+10     ROW_OVERRUN      W1C     a row was dropped because its buffer was busy
+=====  ===============  ======  ========================================================
+
+A FIFO overflow can only happen if rx_clk runs faster than the specification
+allows. The row that lost a word is dropped as a sync error.
+
+Requests that meet
+------------------
+
+===============================================  ==========================================
+Case                                             Outcome
+===============================================  ==========================================
+Register write in the cycle a frame opens        the frame keeps the old value
+OFFSET access while ENABLE is 1 or IDLE is 0     PSLVERR, nothing changes
+ENABLE cleared during a frame                    the frame runs to its end
+OFFSET access and a frame-start code             cannot meet: with ENABLE 0 no frame opens
+CLEAR_COUNTERS and an increment, same cycle      the counter is 0 afterwards
+STATUS W1C and a new event, same cycle           the flag stays 1
+Stall and a row overrun                          the stalled beat is held; the new row is
+                                                 dropped whole
+Table write                                      read-modify-write of one offset-bank word,
+                                                 finished before the access ends
+Each reset in mid-transfer                       see Resets
+===============================================  ==========================================
