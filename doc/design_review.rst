@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second review of
+the plan and the requirements added the R2 cases. Each fault and its fix are
+below, with the test or run that covers it. Bench runs are named by their
+plusargs (design.json).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A floor shift with w = 6 on a column alternating 98 and 102 ADU leaves the offset 2 ADU low, so dark pixels sit high and the hit threshold is in effect lowered.
+     - medium
+     - Round the step. The rounding term is now the bit-reversed low w bits of a row count (R2-2), which removes the dead band too.
+     - bench +test=pixels (columns converging from above and below, against the model's pixels case)
+   * - DR-2
+     - At rx_clk +100 ppm with 16 stall cycles in every row the backlog grows 0.027 cycles a row, and the 270 cycles of buffer slack are gone after about 10,000 rows.
+     - high
+     - Each frame must hold a shielded row (not sent east) or leave a frame gap 128 cycles longer than the row blanking
+     - model/occupancy.py (three 4096-row frames); bench +test=stalls (16 stalls every row at +100 ppm)
+   * - DR-3
+     - A frame ending in shielded rows learns its end long after its last image row has left, so no beat has out_frame_end.
+     - high
+     - Shielded rows stand only at the head of a frame. A shielded row after an image row is a sync error.
+     - bench +test=sync_errors (trailing shielded row)
+   * - DR-4
+     - apb_rst_n held 20 ns: the slave raises req before its own reset arrives, and the core carries it out after leaving reset. core_rst_n alone performs a write that the master saw end with PSLVERR.
+     - high
+     - After any reset and after a PSLVERR ending, each side waits to see the other's signal low. Every reset lasts at least 40 ns.
+     - bench +test=reset_apb, +test=reset_core and +test=reset_all (resets at 40 ns in each cycle of an APB transfer)
+   * - DR-5
+     - Synthesis-inferred clock gates tie SE low, so register- file flops shift out of order.
+     - high
+     - Every clock gate is a cce_clock_gate instance with SE on scan_en. Synthesis infers none.
+     - flow check_floorplan (every ICG's SE on scan_en); scan shift simulation (first full pass)
+   * - DR-6
+     - core_rst_n during a stall: the output group's gate is closed, so its flops miss the reset and a stale beat leaves after it.
+     - high
+     - Each gate's enable includes its group's synchronous reset.
+     - bench +test=reset_core (reset during a stall); four-state reset simulation (first full pass)
+   * - DR-7
+     - A frame-end code corrupted on one lane leaves the frame open for good, so IDLE never comes and every table access ends with PSLVERR.
+     - medium
+     - An open frame also ends on a frame-start code, on rx_rst_n or after FRAME_TIMEOUT, with a sync error. The timeout is a register (R2-1).
+     - bench +test=sync_errors (corrupted end code, then ENABLE cleared, IDLE and a table access)
+   * - DR-8
+     - Three compare-exchange levels a stage miss 1.0 ns at SS by 278 ps, and a four-stage divider misses by far more.
+     - high
+     - Two levels a stage (five stages a network), a nine-stage divider, and a latency budget recomputed with them.
+     - placed timing at SS (runs/); bench +test=workload (row_latency_cycles)
+   * - DR-9
+     - Reset pins given the 4 ns port budget reach their synchronizers at about 4.1 ns against a 1.0 ns bound.
+     - high
+     - Reset pins carry no input delay, are bounded by set_max_delay 1.0 ns to each synchronizer and are held by case analysis in shift.
+     - signoff --early (sdc, constrained) in CI, and the full timing run
+   * - DR-10
+     - The 29 um bank channel comes to 75% full before tree and repair buffers.
+     - medium
+     - The update arithmetic moves above and below the bank stacks; the channel keeps the landing flops, select, subtract and write-back registers.
+     - placement density map and global-route overflow (runs/)
+   * - DR-11
+     - M6 and M8 are both horizontal, so most M8 straps never join M6.
+     - medium
+     - Narrow vertical M7 straps join them, with a V6 cut pitch that meets spacing.
+     - grid check and analyze_power_grid at placement, then signoff grid and ir
+   * - R2-1
+     - With 17 cycles of blanking a lost row code leaves 546 cycles between codes, so a 544-cycle timeout closes the frame and loses the rest of it.
+     - high
+     - The timeout is the FRAME_TIMEOUT register, reset to 2^20 cycles. A frame-start code and rx_rst_n still close a frame at once.
+     - bench +test=sync_errors (lost row code with the reset timeout; short timeout for DR-7)
+   * - R2-2
+     - With w = 6 and a column reading 101 against an offset of 100.0, the rounded step is 0, so offsets stop up to 2 counts short of the column mean.
+     - medium
+     - The rounding term cycles through 0 to 2^w - 1 over successive rows (bit-reversed row count), so the mean step is exact.
+     - bench +test=pixels; model/test_model.py (the w = 6 example)
+   * - R2-3
+     - After a dropped row the sink takes every later row for the one before. If the last row is dropped the previous row has already left without out_frame_end.
+     - medium
+     - out_row gives each row's position in its frame, counting dropped rows. out_frame_start goes on the first row sent. A frame whose last row was dropped has no out_frame_end.
+     - bench +test=overrun, +test=skew (rows placed by out_row after drops)
+   * - R2-4
+     - Clearing BANDING_ENABLE during a frame's last row changes that row, or the next frame's, depending on when it is read.
+     - medium
+     - UPDATE_ENABLE and BANDING_ENABLE are sampled at frame start, and the sampled BANDING_ENABLE stays with each row until it has been read out.
+     - bench +test=workload (a frame with BANDING_ENABLE 0 written during the previous frame)
+
+
+A bit error that turns one lane's 0x800 into another valid code word was noted
+and not counted as a fault, because lanes that disagree on the code word are a
+sync error.
