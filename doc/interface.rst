@@ -187,19 +187,20 @@ it reaches 1616. An update is written back before the same column is read in
 the next row.
 
 **Segment statistic.** A segment is 16 consecutive words (256 columns), so a
-row has 16 segments. For each word of a sent image row, take the 16 corrected
-pixels and let n be the number that are not hits. Sort the non-hits in
-ascending order, and take c = n div 2 of them starting at rank (n - c) div 2
-(rank 0 is the lowest). Their sum and c add into the segment's sum and count.
-At the end of the segment:
+row has 16 segments. Each word of a sent image row is split into two trim
+groups of eight pixels, lanes 0 to 7 and lanes 8 to 15. In each group let n be
+the number of pixels that are not hits. Sort the non-hits in ascending order,
+and take c = n div 2 of them starting at rank (n - c) div 2 (rank 0 is the
+lowest). Their sum and c add into the segment's sum and count. At the end of
+the segment:
 
 .. code-block:: text
 
    mean = sign(sum) * floor((2*|sum| + count) / (2*count))   (nearest, ties away from zero)
 
-A segment with a count of zero is empty. Example: a word with pixels 10, 20,
-..., 140 and two hits has n = 14 and c = 7, so ranks 3 to 9 (40 to 100) are
-summed.
+A segment with a count of zero is empty. Example: a group with pixels 10, 20,
+..., 80 and one hit (80) has n = 7 and c = 3, so ranks 2 to 4 (30, 40 and 50)
+are summed.
 
 **Row banding.** With m nonempty segments, sort their means in ascending order
 and take a = rank (m - 1) div 2 and b = rank m div 2. The median is

@@ -8,6 +8,7 @@ LANES = 16
 WORDS = 256
 SEGMENTS = 16
 SEGMENT_WORDS = WORDS // SEGMENTS
+TRIM_GROUP = 8
 ROW_NUMBERS = 8192
 
 ROW_CODES = (0x800, 0x900, 0xC00, 0xD00)
@@ -170,10 +171,13 @@ class Engine:
     """The block as seen from its ports, fed one code window at a time.
 
     overrun(frame, row) may name image rows that the testbench expects to be dropped. They update
-    the offsets and ROW_SEQUENCE like any other row and are not sent.
+    the offsets and ROW_SEQUENCE like any other row and are not sent. trim_group overrides TRIM_GROUP.
     """
 
-    def __init__(self, offsets=None, row_sequence=0, overrun=None):
+    def __init__(self, offsets=None, row_sequence=0, overrun=None, trim_group=None):
+        self.trim_group = TRIM_GROUP if trim_group is None else trim_group
+        if self.trim_group <= 0 or LANES % self.trim_group:
+            raise ValueError(f"a trim group of {self.trim_group} does not divide a word of {LANES} pixels")
         self.registers = Settings()
         self.enable = True
         self.offsets = list(offsets) if offsets is not None else [0] * COLUMNS
@@ -293,12 +297,13 @@ class Engine:
             total = 0
             count = 0
             for index in range(segment * SEGMENT_WORDS, (segment + 1) * SEGMENT_WORDS):
-                columns = range(LANES * index, LANES * (index + 1))
-                values = [corrected[c] for c in columns if not hits[c]]
-                part, taken = middle_half(values)
-                total += part
-                count += taken
-                nonhits.append(len(values))
+                for first in range(LANES * index, LANES * (index + 1), self.trim_group):
+                    columns = range(first, first + self.trim_group)
+                    values = [corrected[c] for c in columns if not hits[c]]
+                    part, taken = middle_half(values)
+                    total += part
+                    count += taken
+                    nonhits.append(len(values))
             segments.append((total, count))
 
         # row banding
@@ -322,8 +327,8 @@ class Engine:
         self.rows.append(row)
 
 
-def run(stream, offsets=None, row_sequence=0, overrun=None):
-    engine = Engine(offsets, row_sequence, overrun)
+def run(stream, offsets=None, row_sequence=0, overrun=None, trim_group=None):
+    engine = Engine(offsets, row_sequence, overrun, trim_group)
     for record in stream:
         if isinstance(record, Settings):
             engine.registers = record

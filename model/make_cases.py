@@ -37,6 +37,7 @@ frame. The first frame of every case opens with a shielded row at SHIELDED_SHIFT
 import argparse
 import random
 import sys
+import tempfile
 from pathlib import Path
 
 import cce_model as model
@@ -45,6 +46,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 THRESHOLD = 800 * 8
 DARK = 100
+GROUP = model.TRIM_GROUP
 
 # Link rules at the testbench's minimum blanking. The testbench always sends 12 idle words, so a frame
 # that opens with an image row needs 132 more to make the 144-word gap, and the frame-end code comes 16
@@ -210,7 +212,7 @@ def pixels():
     def lone_word(offsets, word, targets):
         """A row whose only counted pixels are the targets in one word of the last segment.
 
-        The DR-1 columns are not hits, but each is the only non-hit of its word, so it adds nothing.
+        The DR-1 columns are not hits, but each is the only non-hit of its trim group, so it adds nothing.
         """
         pixels = [hit_pixel() for _ in range(model.COLUMNS)]
         pixels[COLUMN_ABOVE] = DARK
@@ -237,20 +239,30 @@ def pixels():
             row[c] = hit_pixel()
         case.row(0x800, row)
 
+    # Segment 4 holds every count of hits in a trim group. Segment 7 keeps one non-hit in each
+    # group, so its count is zero although not every pixel is a hit.
     row = dark(rng.randint(-20, 20))
     for k in range(16):
-        for lane in rng.sample(range(16), k):
-            row[256 * 4 + 16 * k + lane] = hit_pixel()
-        spare = rng.randrange(16)
-        for lane in range(16):
-            if lane != spare:
-                row[256 * 7 + 16 * k + lane] = hit_pixel()
+        for low in range(0, 16, GROUP):
+            lanes = range(low, low + GROUP)
+            hits = k % (GROUP + 1)
+            if low // GROUP % 2:
+                hits = GROUP - hits
+            for lane in rng.sample(lanes, hits):
+                row[256 * 4 + 16 * k + lane] = hit_pixel()
+            spare = rng.choice(lanes)
+            for lane in lanes:
+                if lane != spare:
+                    row[256 * 7 + 16 * k + lane] = hit_pixel()
     case.row(0x800, row)
 
     case.row(0x800, [hit_pixel() for _ in range(model.COLUMNS)])
 
-    # middle half of 14 spread values decides the median alone
-    case.row(0x800, lone_word(case.offsets(), 250, [80 * (i + 1) for i in range(14)]))
+    # 14 spread values in shuffled lanes, with both hits in the last trim group, decide the median alone
+    values = [80 * (i + 1) for i in range(14)]
+    rng.shuffle(values)
+    lanes = [lane for lane in range(16) if lane not in (9, 13)]
+    case.row(0x800, lone_word(case.offsets(), 250, dict(zip(lanes, values))))
     for _ in range(3):
         case.row(0x800, dark(rng.randint(-20, 20)))
 
@@ -263,18 +275,21 @@ def pixels():
         row[column] = pixel_for(offsets[column], target)
     case.row(0x800, row)
 
-    # segment means that are exact ties, negative then positive
+    # segment means that are exact ties, negative then positive, from four non-hits in one trim group
     for sign in (-1, 1):
         offsets = case.offsets()
-        for word in range(240, 256):
-            parities = [(-offsets[16 * word + lane] >> 1) % 2 for lane in range(16)]
-            if 0 in parities and 1 in parities and word not in (COLUMN_ABOVE // 16, COLUMN_BELOW // 16):
+        choices = [(word, low) for word in range(240, 256) for low in range(0, 16, GROUP)
+                   if word not in (COLUMN_ABOVE // 16, COLUMN_BELOW // 16)]
+        for word, low in choices:
+            parities = {lane: (-offsets[16 * word + lane] >> 1) % 2 for lane in range(low, low + GROUP)}
+            if set(parities.values()) == {0, 1}:
                 break
         else:
-            raise ValueError("no word of the last segment can hold a tie")
-        middle = {parities.index(0): sign * 40, parities.index(1): sign * 41}
-        rest = [lane for lane in range(16) if lane not in middle][:2]
-        targets = {rest[0]: -400, rest[1]: 400, **middle}
+            raise ValueError("no trim group of the last segment can hold a tie")
+        even = min(lane for lane, parity in parities.items() if parity == 0)
+        odd = min(lane for lane, parity in parities.items() if parity == 1)
+        rest = [lane for lane in parities if lane not in (even, odd)][:2]
+        targets = {rest[0]: -400, rest[1]: 400, even: sign * 40, odd: sign * 41}
         case.row(0x800, lone_word(offsets, word, targets))
 
     while sum(isinstance(record, model.Code) for record in case.stream[first:]) < CONVERGE_ROWS + 1:
@@ -425,28 +440,35 @@ def coverage(engine):
     """What the sent rows of a case exercise."""
     rows = engine.rows
     ties = {"negative": 0, "positive": 0}
+    odd_pairs = {"negative": 0, "positive": 0}
     for row in rows:
         for total, count in row.segments:
             if count and 2 * abs(total) % (2 * count) == count:
                 ties["negative" if total < 0 else "positive"] += 1
+        ranked = sorted(mean for mean in row.means if mean is not None)
+        if ranked and len(ranked) % 2 == 0:
+            pair = ranked[len(ranked) // 2 - 1] + ranked[len(ranked) // 2]
+            if pair % 2:
+                odd_pairs["negative" if pair < 0 else "positive"] += 1
     return {
         "nonempty segments": sorted({sum(mean is not None for mean in row.means) for row in rows}),
-        "non-hits in a word": sorted({n for row in rows for n in row.nonhits}),
+        "non-hits in a trim group": sorted({n for row in rows for n in row.nonhits}),
         "negative medians": sum(row.median < 0 for row in rows),
         "ties": ties,
+        "odd sums of the median pair": odd_pairs,
         "out -32768": sum(value == -32768 for row in rows for beat in row.beats for value in beat),
         "out 32767": sum(value == 32767 for row in rows for beat in row.beats for value in beat),
         "clipped steps": engine.clipped,
     }
 
 
-def write(case):
+def write(case, folder):
     engine = check_link(case.stream)
     check_offsets_settled(case.stream)
     stimulus = model.stimulus_lines(case.stream)
     expected = model.expected_lines(model.run(case.stream))
-    CASES.mkdir(parents=True, exist_ok=True)
-    paths = [CASES / f"{case.name}_stim.hex", CASES / f"{case.name}_expect.hex"]
+    folder.mkdir(parents=True, exist_ok=True)
+    paths = [folder / f"{case.name}_stim.hex", folder / f"{case.name}_expect.hex"]
     for path, lines in zip(paths, (stimulus, expected)):
         path.write_text("\n".join(lines) + "\n")
 
@@ -457,35 +479,72 @@ def write(case):
     return engine, len(stimulus), len(expected)
 
 
+def report(case, engine, stimulus, expected, listing):
+    counters = engine.counters
+    windows = sum(isinstance(record, model.Code) for record in case.stream)
+    print(f"{case.name}: {windows} code windows, {len(engine.rows)} rows sent, {stimulus} stimulus lines, "
+          f"{expected} expected lines")
+    print(f"  FRAME_COUNT {counters.frames} ROW_COUNT {counters.rows} HIT_COUNT {counters.hits} "
+          f"SYNC_ERROR_COUNT {counters.sync_errors} DROPPED_ROW_COUNT {counters.dropped_rows} "
+          f"EMPTY_ROW_COUNT {counters.empty_rows} SYNC_ERROR {int(engine.status_sync_error)}")
+    for name, value in coverage(engine).items():
+        print(f"  {name}: {value}")
+    if case.name == "pixels":
+        settled = check_convergence(case.stream)
+        print(f"  DR-1 columns hold 16 p from row {settled[0]} (from above) and row {settled[1]} (from below)")
+    if listing:
+        marks = {(row.frame, row.number): row for row in engine.rows}
+        for event in engine.log:
+            text = event.kind if event.number is None else f"{event.kind} row {event.number}"
+            row = marks.get((event.frame, event.number)) if event.kind == "image" else None
+            if row is not None:
+                text += " start" * row.frame_start + " end" * row.frame_end
+            print(f"    {text}" + (f" ({event.note})" if event.note else ""))
+
+
+def compare(generated, committed):
+    """One line for every case file that differs between the two folders or is held by only one."""
+    names = {path.name for path in generated.glob("*.hex")} | {path.name for path in committed.glob("*.hex")}
+    problems = []
+    for name in sorted(names):
+        new, old = generated / name, committed / name
+        if not old.is_file():
+            problems.append(f"{old} is missing")
+        elif not new.is_file():
+            problems.append(f"{old} is not written by model/make_cases.py")
+        elif new.read_bytes() != old.read_bytes():
+            problems.append(f"{old} differs from what model/make_cases.py writes")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the case files in tests/cases.")
+    parser.add_argument("--cases", type=Path, default=CASES, help="folder of the case files (default tests/cases)")
+    parser.add_argument("--check", action="store_true",
+                        help="write the cases to a temporary folder and fail if they differ from the folder's files")
     parser.add_argument("--list", action="store_true", help="print every code window of every case")
     arguments = parser.parse_args()
+    if arguments.check and not arguments.cases.is_dir():
+        print(f"{arguments.cases} is not a folder", file=sys.stderr)
+        return 1
 
-    for build in (workload, errors, pixels):
-        case = build()
-        settled = check_convergence(case.stream) if case.name == "pixels" else None
-        engine, stimulus, expected = write(case)
-        counters = engine.counters
-        windows = sum(isinstance(record, model.Code) for record in case.stream)
-        print(f"{case.name}: {windows} code windows, {len(engine.rows)} rows sent, {stimulus} stimulus lines, "
-              f"{expected} expected lines")
-        print(f"  FRAME_COUNT {counters.frames} ROW_COUNT {counters.rows} HIT_COUNT {counters.hits} "
-              f"SYNC_ERROR_COUNT {counters.sync_errors} DROPPED_ROW_COUNT {counters.dropped_rows} "
-              f"EMPTY_ROW_COUNT {counters.empty_rows} SYNC_ERROR {int(engine.status_sync_error)}")
-        for name, value in coverage(engine).items():
-            print(f"  {name}: {value}")
-        if settled:
-            print(f"  DR-1 columns hold 16 p from row {settled[0]} (from above) and row {settled[1]} (from below)")
-        if arguments.list:
-            marks = {(row.frame, row.number): row for row in engine.rows}
-            for event in engine.log:
-                text = event.kind if event.number is None else f"{event.kind} row {event.number}"
-                row = marks.get((event.frame, event.number)) if event.kind == "image" else None
-                if row is not None:
-                    text += " start" * row.frame_start + " end" * row.frame_end
-                print(f"    {text}" + (f" ({event.note})" if event.note else ""))
-    return 0
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = Path(scratch) if arguments.check else arguments.cases
+        for build in (workload, errors, pixels):
+            case = build()
+            engine, stimulus, expected = write(case, folder)
+            if not arguments.check:
+                report(case, engine, stimulus, expected, arguments.list)
+        if not arguments.check:
+            return 0
+
+        problems = compare(folder, arguments.cases)
+        for problem in problems:
+            print(problem, file=sys.stderr)
+        if problems:
+            return 1
+        print(f"{len(list(folder.glob('*.hex')))} case files in {arguments.cases} match model/make_cases.py")
+        return 0
 
 
 if __name__ == "__main__":

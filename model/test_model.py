@@ -47,30 +47,83 @@ def test_dithered_update_settles_exactly():
 
 
 def test_middle_half_example():
+    assert model.middle_half([10 * (i + 1) for i in range(7)]) == (120, 3)
     assert model.middle_half([10 * (i + 1) for i in range(14)]) == (490, 7)
     assert model.middle_half([]) == (0, 0)
     assert model.middle_half([5]) == (0, 0)
     assert model.middle_half([7, 3]) == (3, 1)
 
 
-def test_middle_half_through_the_row():
-    # word 0 holds corrected 10, 20, ..., 140 and two hits at 2000, every other pixel corrects to 0
+def word_engine(values, hits=(), threshold=1000, trim_group=None):
+    """An engine whose next row, all pixels at 100, corrects word 0 to the given values and every
+    other pixel to 0. Lanes in hits correct to 2000."""
     offsets = [1600] * model.COLUMNS
     pixels = {}
-    for lane in range(14):
-        offsets[lane] = 1600 - 20 * (lane + 1)
-    for lane in (14, 15):
+    for lane, value in enumerate(values):
+        offsets[lane] = 1600 - 2 * value
+    for lane in hits:
         offsets[lane] = 800
         pixels[lane] = 300
-    engine = model.Engine(offsets)
-    engine.registers = model.Settings(hit_threshold=1000)
+    engine = model.Engine(offsets, trim_group=trim_group)
+    engine.registers = model.Settings(hit_threshold=threshold)
     engine.window(row(0xC00, changes=pixels))
+    return engine
+
+
+def test_trim_group_example():
+    # lanes 0 to 7 correct to 10, 20, ..., 80 and only 80 reaches the threshold
+    engine = word_engine([10 * (i + 1) for i in range(8)], threshold=80)
     sent = engine.rows[0]
-    assert sent.beats[0][:14] == [10 * (i + 1) for i in range(14)]
+    assert sent.beats[0][:8] == [10 * (i + 1) for i in range(8)]
+    assert sent.nonhits[:3] == [7, 8, 8]
+    assert sent.segments[0] == (120, 3 + 4 + 15 * 8)
+    assert sent.means[0] == 1 and sent.means[1:] == [0] * 15
+    assert sent.hits == 1 and engine.counters.hits == 1
+
+
+def test_groups_of_one_word_differ_in_hits():
+    low = [50, 10, 40, 20, 30]
+    high = [-35, 70, 5, -5, 15, 60, 25, -20]
+    values = low + [0, 0, 0] + high
+    sent = word_engine(values, hits=(5, 6, 7)).rows[0]
+    assert sent.nonhits[:2] == [5, 8]
+    assert sent.segments[0] == (20 + 30 + (-5 + 5 + 15 + 25), 2 + 4 + 15 * 8)
+    assert sent.hits == 3
+
+    # one group of 16 trims the same word differently
+    whole = word_engine(values, hits=(5, 6, 7), trim_group=16).rows[0]
+    assert whole.nonhits[:2] == [13, 16]
+    assert whole.segments[0] == (5 + 10 + 15 + 20 + 25 + 30, 6 + 15 * 8)
+
+
+def test_trim_group_16_example():
+    # word 0 corrects to 10, 20, ..., 140 and two hits at 2000, every other pixel to 0
+    values = [10 * (i + 1) for i in range(14)]
+    saved = model.TRIM_GROUP
+    model.TRIM_GROUP = 16
+    try:
+        engine = word_engine(values, hits=(14, 15))
+    finally:
+        model.TRIM_GROUP = saved
+    sent = engine.rows[0]
+    assert sent.beats[0][:14] == values
     assert sent.segments[0] == (490, 7 + 15 * 8)
     assert sent.means[0] == 4 and sent.means[1:] == [0] * 15
     assert sent.median == 0 and sent.hits == 2
     assert engine.counters.hits == 2
+
+    # the same word in groups of 8 takes 30 to 60 and 100 to 120
+    sent = word_engine(values, hits=(14, 15)).rows[0]
+    assert sent.segments[0] == (180 + 330, 4 + 3 + 15 * 8)
+
+
+def test_trim_group_must_divide_a_word():
+    for size in (0, 12):
+        try:
+            model.Engine(trim_group=size)
+        except ValueError:
+            continue
+        raise AssertionError(f"a trim group of {size} was accepted")
 
 
 def test_mean_rounds_ties_away_from_zero():
@@ -231,6 +284,23 @@ def test_case_file_round_trip():
         path = Path(folder) / "case_stim.hex"
         path.write_text("\n".join(lines) + "\n")
         assert model.read_stimulus(path) == stream
+
+
+
+def test_case_check_finds_edits():
+    with tempfile.TemporaryDirectory() as generated, tempfile.TemporaryDirectory() as committed:
+        generated, committed = Path(generated), Path(committed)
+        for folder in (generated, committed):
+            (folder / "one_stim.hex").write_text(model.HEADER + "\n")
+            (folder / "one_expect.hex").write_text(model.HEADER + "\n")
+        assert make_cases.compare(generated, committed) == []
+        (committed / "one_stim.hex").write_text(model.HEADER + "\n" + model.line(model.RECORD_END) + "\n")
+        (committed / "one_expect.hex").unlink()
+        (committed / "two_stim.hex").write_text(model.HEADER + "\n")
+        problems = make_cases.compare(generated, committed)
+        reasons = [("one_expect.hex", "is missing"), ("one_stim.hex", "differs"), ("two_stim.hex", "is not written")]
+        assert len(problems) == len(reasons)
+        assert all(name in problem and reason in problem for problem, (name, reason) in zip(problems, reasons))
 
 
 if __name__ == "__main__":
