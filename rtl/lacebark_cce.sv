@@ -246,7 +246,9 @@ module lacebark_cce (
   logic [4:0]   hit_count;
   logic         hit_count_valid;
 
-  cce_segment_stat u_stat (
+  cce_segment_stat #(
+    .TRIM_GROUP (8)
+  ) u_stat (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
