@@ -175,11 +175,13 @@ UPDATE_WEIGHTS.SHIELDED_SHIFT in shielded rows and IMAGE_SHIFT in image rows.
    r     = the low w bits of ROW_SEQUENCE, in reverse bit order
    step  = (d + r) >>> w
    step  = max(-CLIP_LIMIT, min(CLIP_LIMIT, step))
-   o_new = max(0, min(65535, o + step))
+   o_new = o + step
 
-ROW_SEQUENCE is a 16-bit count, cleared by core_rst_n, that increments at the
-end of every row of an open frame that reaches the column correction (shielded,
-image or dropped by an overrun). Because r runs through every value from 0 to
+Because 0 <= r < 2^w, the step never goes past 16 p, so o_new always lies
+between o and 16 p and needs no clamp. ROW_SEQUENCE is a 16-bit count, cleared
+by core_rst_n, that increments at the end of every row of an open frame that
+reaches the column correction (shielded, image or dropped by an overrun, and a
+row cut short by rx_rst_n or a lost word). Because r runs through every value from 0 to
 2^w - 1 over 2^w rows, the mean step is d / 2^w with no dead band, and a column
 with a constant input settles at exactly 16 p. For example, with w = 6, o = 1600
 and p = 101, d = 16 and the offset rises by one LSB in 16 rows of every 64 until
