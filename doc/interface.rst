@@ -147,7 +147,9 @@ A frame also closes, with a sync error and without out_frame_end, on any of:
 
 * a frame-start code while it is open (the new frame then opens if ENABLE is 1);
 * rx_rst_n;
-* FRAME_TIMEOUT x 256 core_clk cycles with no code window.
+* FRAME_TIMEOUT x 256 core_clk cycles with no code window. The timer runs
+  through a row's words, so a value below 2 is shorter than a row period and
+  closes every frame in its first row.
 
 A code 0xA00 with no open frame is ignored. Clearing CTRL.ENABLE lets the open
 frame run to its end, and no new frame opens. Setting it takes effect at the
