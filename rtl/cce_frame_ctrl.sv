@@ -270,11 +270,14 @@ module cce_frame_ctrl (
     coded_number <= number_next;
   end
 
+  // A first row that is cut short never leaves, so the next row sent carries the frame start
   always_ff @(posedge clk) begin
     if (open_frame) begin
       sent_any <= 1'b0;
     end else if (emit & is_first & send_now) begin
       sent_any <= 1'b1;
+    end else if (abort & row_frame_start) begin
+      sent_any <= 1'b0;
     end
   end
 

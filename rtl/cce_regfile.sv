@@ -21,7 +21,7 @@ module cce_regfile (
   input  logic        idle,
   input  logic        ev_frame,
   input  logic        ev_row_sent,
-  input  logic [4:0]  hit_count,
+  input  logic [12:0] hit_count,
   input  logic        hit_count_valid,
   input  logic        ev_sync_error,
   input  logic        ev_dropped_row,
@@ -226,7 +226,7 @@ module cce_regfile (
         row_count <= row_count + 32'd1;
       end
       if (hit_count_valid) begin
-        hit_total <= hit_total + {27'd0, hit_count};
+        hit_total <= hit_total + {19'd0, hit_count};
       end
       if (ev_sync_error) begin
         sync_error_count <= sync_error_count + 32'd1;

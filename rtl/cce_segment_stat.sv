@@ -15,20 +15,18 @@ module cce_segment_stat #(
   input  logic [255:0] c_data,
   input  logic [15:0]  c_hit,
   // A segment ends at word 16g+15 and the next starts after it, so the
-  // segment number and c_first are not needed
+  // segment number is not needed
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   c_index,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         c_send,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         c_first,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         c_last,
   input  logic         c_abort,
   output logic         seg_valid,
   output logic [255:0] seg_mean,
   output logic [15:0]  seg_nonempty,
-  output logic [4:0]   hit_count,
+  output logic [12:0]  hit_count,
   output logic         hit_count_valid,
   output logic         busy
 );
@@ -142,7 +140,6 @@ module cce_segment_stat #(
   end
 
   always_ff @(posedge pipe_clk) begin
-    hit_count <= hits_in;
     side_hits[0] <= group_hits_in;
     for (int k = 1; k < SORT_LATENCY - 1; k++) begin
       side_hits[k] <= side_hits[k - 1];
@@ -151,7 +148,29 @@ module cce_segment_stat #(
     side_last <= {side_last[SORT_LATENCY-2:0], c_last};
   end
 
-  assign hit_count_valid = side_valid[0];
+  // Hits of a row go to HIT_COUNT only once its last word has arrived, so a
+  // row cut short by an abort adds none.
+  logic [12:0] row_hits;
+
+  always_ff @(posedge clk) begin
+    if (word_in) begin
+      row_hits <= (c_first ? 13'd0 : row_hits) + {8'd0, hits_in};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_in & c_last) begin
+      hit_count <= row_hits + {8'd0, hits_in};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_count_valid <= 1'b0;
+    end else begin
+      hit_count_valid <= word_in & c_last;
+    end
+  end
 
   // Middle-half ranks, decoded one stage before the sort result
   // We look the ranks up by hit count rather than compare against the first

@@ -30,7 +30,10 @@ module lacebark_cce (
   output logic         apb_pslverr,
 
   input  logic         scan_en,
+  // Read only once the chains are stitched in the layout
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
@@ -243,7 +246,7 @@ module lacebark_cce (
   logic         seg_valid;
   logic [255:0] seg_mean;
   logic [15:0]  seg_nonempty;
-  logic [4:0]   hit_count;
+  logic [12:0]  hit_count;
   logic         hit_count_valid;
 
   cce_segment_stat #(
