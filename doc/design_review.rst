@@ -66,7 +66,7 @@ plusargs (design.json).
      - The 29 um bank channel comes to 75% full before tree and repair buffers.
      - medium
      - The update arithmetic moves above and below the bank stacks; the channel keeps the landing flops, select, subtract and write-back registers.
-     - placement density map and global-route overflow (runs/)
+     - flow/scripts/check_floorplan.py (bank channel fill, 43% in place-1); global-route overflow is not measured yet
    * - DR-11
      - M6 and M8 are both horizontal, so most M8 straps never join M6.
      - medium
@@ -76,7 +76,7 @@ plusargs (design.json).
      - With 17 cycles of blanking a lost row code leaves 546 cycles between codes, so a 544-cycle timeout closes the frame and loses the rest of it.
      - high
      - The timeout is the FRAME_TIMEOUT register, reset to 2^20 cycles. A frame-start code and rx_rst_n still close a frame at once.
-     - bench +test=sync_errors (lost row code with the reset timeout; short timeout for DR-7)
+     - bench +test=sync_errors (frames that stay open across bad code windows at the reset timeout; a short timeout for DR-7)
    * - R2-2
      - With w = 6 and a column reading 101 against an offset of 100.0, the rounded step is 0, so offsets stop up to 2 counts short of the column mean.
      - medium
@@ -86,12 +86,12 @@ plusargs (design.json).
      - After a dropped row the sink takes every later row for the one before. If the last row is dropped the previous row has already left without out_frame_end.
      - medium
      - out_row gives each row's position in its frame, counting dropped rows. out_frame_start goes on the first row sent. A frame whose last row was dropped has no out_frame_end.
-     - bench +test=overrun, +test=skew (rows placed by out_row after drops)
+     - bench +test=overrun (dropped rows, a dropped last row with no out_frame_end) and +test=skew (rows lost to sync errors), both matching rows by out_row
    * - R2-4
      - Clearing BANDING_ENABLE during a frame's last row changes that row, or the next frame's, depending on when it is read.
      - medium
      - UPDATE_ENABLE and BANDING_ENABLE are sampled at frame start, and the sampled BANDING_ENABLE stays with each row until it has been read out.
-     - bench +test=workload (a frame with BANDING_ENABLE 0 written during the previous frame)
+     - bench +test=sync_errors (settings written while a frame is open leave its rows unchanged) and +test=workload (a frame with BANDING_ENABLE 0 between two with 1)
 
 
 A bit error that turns one lane's 0x800 into another valid code word was noted

@@ -40,8 +40,8 @@ Frame control (u_frame)     core_clk     frame and row rules, settings sampled a
                                          numbering, send or drop decision, frame timeout
 Column correction (u_corr)  core_clk     four 64x256 offset banks read in rotation, subtract, hit test,
                                          offset update and write-back, offset-table access
-Segment statistic (u_stat)  core_clk     16-input sort network, middle-half sum and count per segment,
-                                         divider
+Segment statistic (u_stat)  core_clk     two 8-input sort networks, middle-half sum and count per
+                                         segment, divider
 Row banding (u_band)        core_clk     three 256x256 row buffers, median of the 16 segment means from
                                          a second sort network, readout
 Output (u_band/u_out)       core_clk     read mux, median subtract, saturation, skid FIFO, output flops
@@ -89,14 +89,17 @@ almost 2^(w-1) offset LSBs around the column mean (see the design review table).
 Segment statistic
 ~~~~~~~~~~~~~~~~~
 
-A corrected pixel at or above HIT_THRESHOLD sorts above every non-hit, because
-the 17-bit sort key has the hit bit on top and the sign bit of the value
-inverted below it. The network has 10 compare-exchange levels for 16 inputs.
-One level of a 17-bit key costs about 360 ps in LVT at SS, so two levels go in
-one pipeline stage and the network has five stages. The middle-half sum of a
-word takes two stages. The mean of a segment is computed by a restoring divider
-with two quotient bits a cycle, which takes 9 cycles and is free again long
-before the next segment ends 16 cycles later.
+Each word splits into two trim groups of eight pixels, lanes 0 to 7 and 8 to 15.
+The plan allowed a trim group of 16 or 8, to be chosen from the first synthesis,
+and 8 came nearer the size estimate (runs/size.rst). A corrected pixel at or
+above HIT_THRESHOLD sorts above every non-hit, because the 17-bit sort key has
+the hit bit on top and the sign bit of the value inverted below it. An 8-input
+network has 6 compare-exchange levels. One level of a 17-bit key costs about
+360 ps in LVT at SS, so two levels go in one pipeline stage and each network has
+three stages. The middle-half sum of the two groups takes two stages. The mean
+of a segment is computed by a restoring divider with two quotient bits a cycle,
+which takes 9 cycles and is free again long before the next segment ends 16
+cycles later. A row's hits go to HIT_COUNT once its last word has arrived.
 
 Row banding and output
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -125,17 +128,23 @@ the depth of the statistic and median pipelines.
 ==================================================  ======
 Stage                                               Cycles
 ==================================================  ======
-Capture, code window, deskew, FIFO write            4
-Pointer synchronizer at its worst phase, FIFO read  5
+Capture, code window, deskew, FIFO write (rx_clk)   4
+Pointer synchronizer at its worst phase, FIFO read  4
 Frame control register                              1
 Offset read (issued ahead), subtract, hit test      4
-Sort network                                        5
+Sort networks of the trim groups                    3
 Middle-half select and accumulate                   2
 Divider                                             9
-Median sort network and average                     6
-Subtract on the pre-read first word, output flop    2
-Planned total (limit 48)                            38
+Median sort network                                 5
+Median rank select and average                      2
+Subtract on the pre-read first word, output flop    1
+Planned total (limit 48)                            35
 ==================================================  ======
+
+The bench's workload run measures 34 cycles (FIGURE row_latency_cycles), since
+the synchronizer does not always take its worst phase. The first four words of
+a row are read ahead while the median is computed, because a read takes three
+cycles to reach the skid FIFO and a single pre-read word would leave a bubble.
 
 Memories
 --------
