@@ -12,7 +12,8 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_OUTLINE := $(FLOW_WORK)/floorplan
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lacebark_cce/base
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+# The ORFS stages run one at a time even when this make runs with -j
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOW_OUTLINE) NUM_CORES=$(NUM_CORES) \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
