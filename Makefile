@@ -7,7 +7,7 @@ include flow/flow.mk
 .PHONY: test ci model bench mutants early picture clean
 
 # What CI runs on every landing
-test ci: model bench place check-floorplan early
+test ci: model bench mutants place check-floorplan early
 
 # Reference model, its cases and the occupancy study
 model:

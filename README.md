@@ -40,14 +40,15 @@ not yet meet are listed in tb/pending and signoff/pending with their figures.
 ## Building and testing
 
 The test command is `make test` (what `.ci/run` calls). It runs the model's tests,
-the occupancy study and the case check, `signoff run --only lock,design,bench` on
-the RTL, the flow through global placement, the floorplan check on the placed
+the occupancy study and the case check, `signoff run --only lock,design,bench` and
+`signoff run --only mutants` on the RTL, the flow through global placement, the floorplan check on the placed
 database, and `signoff run --early` on it.
 
 | Command | What it does |
 |---|---|
 | `make model` | model tests, DR-2 occupancy study, case files against their generator |
 | `make bench` | the bench's twelve runs on the RTL through `signoff` |
+| `make mutants` | the bench against 50 drawn mutants of the RTL |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, into build/flow |
 | `make check-floorplan` | placed database against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
