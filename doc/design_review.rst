@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show. A second review of
-the plan and the requirements added the R2 cases. Each fault and its fix are
+The plan was reviewed before design work, with only the requirements and the
+plan as input, by working concrete cases through it. Only faults shown by a
+failing case were kept. A second review of the plan and the requirements added
+the R2 cases. Each fault and its fix are
 below, with the test or run that covers it. Bench runs are named by their
 plusargs (design.json).
 

@@ -1597,7 +1597,7 @@ module lacebark_cce_tb;
     join
   endtask
 
-  // ---------------------------------------------------------------- table helpers
+  // ---------------------------------------------------------------- table access
   function automatic logic [31:0] table_word(int word);
     return {16'(ref_offset[2 * word + 1]), 16'(ref_offset[2 * word])};
   endfunction
