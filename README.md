@@ -23,6 +23,7 @@ bench on that RTL.
 | Pixels per cycle, workload | at least 16 | 16.0 | bench `+test=workload` |
 | Row latency, last pixel west to first word east | at most 48 cycles | 34 | bench `+test=workload` |
 | Setup at SS, core_clk and rx_clk, placed | within 50 ps of the period | core_clk -100 ps (TNS -6.8 ns), rx_clk met | `place-1` |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `mutants-1` |
 | Setup and hold at SS and FF with OCV, both modes | no negative slack | not run yet | |
 | core_clk insertion, skew | 350 ps, 80 ps | not built yet | |
 | rx_clk insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | not built yet | |
@@ -31,17 +32,18 @@ bench on that RTL.
 | Signals on M1 to M7, static IR per rail | M7, 3% | not routed yet | |
 
 Closed: the specification, the reference model, the full RTL at its final size,
-the self-checking bench, the constraints of both modes and the flow through global
-placement on the designed floorplan. Open: scan stitching, clock trees, routing,
+the self-checking bench, the constraints of both modes and the flow through
+detailed placement on the designed floorplan, with the floorplan and scan
+targets met. The placed core_clk slack misses the trial target of -50 ps. Open: scan stitching, clock trees, routing,
 the full sign-off run and the project's own scripts for the clock, utilization and
-SLVT targets. The design is not signed off. Items that the bench or sign-off does
-not yet meet are listed in tb/pending and signoff/pending with their figures.
+SLVT targets. The design is not signed off. Targets that are not met yet are listed in
+signoff/pending with their figures and causes.
 
 ## Building and testing
 
 The test command is `make test` (what `.ci/run` calls). It runs the model's tests,
 the occupancy study and the case check, `signoff run --only lock,design,bench` and
-`signoff run --only mutants` on the RTL, the flow through global placement, the floorplan check on the placed
+`signoff run --only mutants` on the RTL, the flow through detailed placement, the floorplan check on the placed
 database, and `signoff run --early` on it.
 
 | Command | What it does |
