@@ -154,7 +154,8 @@ package lacebark_cce_ref_pkg;
       return result;
     endfunction
 
-    // dark level, column pattern, row banding and a few hits; never 0xFFF
+    // Dark level, column pattern, row banding and a few hits. No value reaches 0xFFF, so no row
+    // data looks like a preamble to a lane that searches in it.
     function void scene_row(int hits);
       int band;
       band = below(41) - 20;
@@ -171,6 +172,25 @@ package lacebark_cce_ref_pkg;
     function void pack();
       for (int k = 0; k < 256; k++) begin
         for (int lane = 0; lane < 16; lane++) words[k][12 * lane +: 12] = 12'(pixels[16 * k + lane]);
+      end
+    endfunction
+  endclass
+
+  // Error count and the end of a failing run, kept in a class so each check calls it rather than a copy
+  class bench_log;
+    int errors = 0;
+    int limit = 1;
+    bit done = 1'b0;
+    string test = "";
+
+    function void error(string text);
+      if (done) return;
+      errors++;
+      $display("ERROR at %0.3f ns: %s", $realtime, text);
+      if (errors >= limit) begin
+        done = 1'b1;
+        $display("BENCH FAIL: test %s, %0d error(s)", test, errors);
+        $finish;
       end
     endfunction
   endclass

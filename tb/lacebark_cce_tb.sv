@@ -47,7 +47,7 @@ module lacebark_cce_tb;
 
   localparam int CASE_LINES = 40000;
 
-  // ---------------------------------------------------------------- ports
+  // ports
   logic rx_clk = 1'b0;
   logic core_clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -107,27 +107,19 @@ module lacebark_cce_tb;
   // loop bounds held in variables keep the reference loops from being unrolled
   int column_count = 4096;
   int word_count = 256;
+  int segment_count = 16;
   int case_lines = CASE_LINES;
 
-  // ---------------------------------------------------------------- reporting
-  int error_count = 0;
-  int max_errors = 1;
-  bit bench_done = 1'b0;
+  // reporting
+  bench_log log = new;
   string test_name = "workload";
 
   function automatic void report_error(string text);
-    if (bench_done) return;
-    error_count++;
-    $display("ERROR at %0.3f ns: %s", $realtime, text);
-    if (error_count >= max_errors) begin
-      bench_done = 1'b1;
-      $display("BENCH FAIL: test %s, %0d error(s)", test_name, error_count);
-      $finish;
-    end
+    log.error(text);
   endfunction
 
   function automatic void note(string text);
-    if (!bench_done) $display("CHECK %s", text);
+    if (!log.done) $display("CHECK %s", text);
   endfunction
 
   stimulus_source stimulus = new(1);
@@ -144,7 +136,7 @@ module lacebark_cce_tb;
     return stimulus.fraction();
   endfunction
 
-  // ---------------------------------------------------------------- clocks
+  // clocks
   real core_period = 1.0;
   real rx_period = 1.0;
   real apb_period = 10.0;
@@ -197,7 +189,7 @@ module lacebark_cce_tb;
     return int'($ceil((finish - start) / core_period - 1.0e-6));
   endfunction
 
-  // ---------------------------------------------------------------- link driver
+  // link driver
   typedef struct {
     logic [191:0] codes;
     logic [15:0] spoil;
@@ -322,7 +314,7 @@ module lacebark_cce_tb;
     while (!(link_tag == tag && link_word == position)) @(link_step);
   endtask
 
-  // ---------------------------------------------------------------- expected rows
+  // expected rows
   typedef struct {
     int frame;
     int row;
@@ -339,28 +331,28 @@ module lacebark_cce_tb;
   int expected_queue [$];
   int next_frame_id = 0;
 
-  // ---------------------------------------------------------------- scoreboard
+  // scoreboard
   bit core_judge = 1'b0;
   bit apb_judge = 1'b0;
-  bit sb_ignore = 1'b0;
-  bit sb_allow_drop = 1'b0;
-  bit sb_measure = 1'b0;
-  bit sb_in_row = 1'b0;
-  int sb_index = -1;
-  int sb_beat = 0;
-  int sb_last_frame = -1;
-  longint sb_first_cycle = 0;
-  int sb_rows = 0;
-  int sb_hits = 0;
-  int sb_drops = 0;
-  int sb_rows_total = 0;
-  int sb_drops_total = 0;
-  int sb_optional_lost = 0;
-  int sb_dropped_frame_ends = 0;
-  longint sb_beats_total = 0;
-  int sb_max_row_cycles = 0;
-  int sb_max_latency = 0;
-  int sb_max_backlog = 0;
+  bit ignore_beats = 1'b0;
+  bit drops_allowed = 1'b0;
+  bit measure_latency = 1'b0;
+  bit in_row = 1'b0;
+  int row_index = -1;
+  int row_beat = 0;
+  int last_frame = -1;
+  longint row_first_cycle = 0;
+  int rows_seen = 0;
+  int hits_seen = 0;
+  int rows_dropped = 0;
+  int rows_seen_total = 0;
+  int rows_dropped_total = 0;
+  int optional_rows_lost = 0;
+  int frame_ends_dropped = 0;
+  longint beats_seen_total = 0;
+  int longest_row_cycles = 0;
+  int largest_latency = 0;
+  int largest_backlog = 0;
   bit expect_overrun = 1'b0;
   bit expect_fifo_overflow = 1'b0;
 
@@ -380,7 +372,7 @@ module lacebark_cce_tb;
     position = -1;
     for (int i = 0; i < expected_queue.size(); i++) begin
       entry = expected_store[expected_queue[i]];
-      if (entry.row == row && (frame_start ? entry.frame != sb_last_frame : entry.frame == sb_last_frame)) begin
+      if (entry.row == row && (frame_start ? entry.frame != last_frame : entry.frame == last_frame)) begin
         position = i;
         break;
       end
@@ -399,7 +391,7 @@ module lacebark_cce_tb;
       if (expected_queue.size() > 0) begin
         entry = expected_store[expected_queue[0]];
         report_error($sformatf("unexpected row: out_row %0d with out_frame_start %0d; next expected is out_row %0d, %s frame",
-                               row, frame_start, entry.row, (entry.frame != sb_last_frame) ? "first of a new" : "same"));
+                               row, frame_start, entry.row, (entry.frame != last_frame) ? "first of a new" : "same"));
       end else begin
         report_error($sformatf("unexpected row: out_row %0d with out_frame_start %0d while no row is expected", row, frame_start));
       end
@@ -409,19 +401,19 @@ module lacebark_cce_tb;
       index = expected_queue.pop_front();
       entry = expected_store[index];
       if (entry.optional) begin
-        sb_optional_lost++;
-      end else if (sb_allow_drop) begin
-        sb_drops++;
-        sb_drops_total++;
+        optional_rows_lost++;
+      end else if (drops_allowed) begin
+        rows_dropped++;
+        rows_dropped_total++;
         expect_overrun = 1'b1;
-        if (entry.frame_end) sb_dropped_frame_ends++;
+        if (entry.frame_end) frame_ends_dropped++;
       end else begin
         report_error($sformatf("row with out_row %0d was not received (next received: out_row %0d, out_frame_start %0d)",
                                entry.row, row, frame_start));
       end
     end
     index = expected_queue.pop_front();
-    sb_last_frame = expected_store[index].frame;
+    last_frame = expected_store[index].frame;
     return index;
   endfunction
 
@@ -431,61 +423,61 @@ module lacebark_cce_tb;
     expected_row_t entry;
     logic [255:0] wanted;
     int latency;
-    sb_beats_total++;
-    if (!sb_in_row) begin
+    beats_seen_total++;
+    if (!in_row) begin
       if (!out_row_start) begin
         report_error($sformatf("beat without out_row_start outside a row (out_row %0d)", out_row));
         return;
       end
-      sb_index = find_row(int'(out_row), out_frame_start);
-      sb_in_row = 1'b1;
-      sb_beat = 0;
-      sb_first_cycle = cycle;
-      if (sb_index >= 0 && sb_measure) begin
-        entry = expected_store[sb_index];
+      row_index = find_row(int'(out_row), out_frame_start);
+      in_row = 1'b1;
+      row_beat = 0;
+      row_first_cycle = cycle;
+      if (row_index >= 0 && measure_latency) begin
+        entry = expected_store[row_index];
         if (!capture_time.exists(entry.tag)) begin
           report_error("testbench: the row has no capture time");
         end else begin
           latency = cycles_between(capture_time[entry.tag], beat_offer_time);
-          if (latency > sb_max_latency) sb_max_latency = latency;
+          if (latency > largest_latency) largest_latency = latency;
         end
       end
     end else if (out_row_start) begin
-      report_error($sformatf("out_row_start on beat %0d of a row (out_row %0d)", sb_beat, out_row));
+      report_error($sformatf("out_row_start on beat %0d of a row (out_row %0d)", row_beat, out_row));
     end
-    if (sb_index >= 0) begin
-      entry = expected_store[sb_index];
+    if (row_index >= 0) begin
+      entry = expected_store[row_index];
       if (int'(out_row) != entry.row) begin
-        report_error($sformatf("out_row changed from %0d to %0d on beat %0d", entry.row, out_row, sb_beat));
+        report_error($sformatf("out_row changed from %0d to %0d on beat %0d", entry.row, out_row, row_beat));
       end
-      if (sb_beat != 0 && out_frame_start) begin
-        report_error($sformatf("out_frame_start on beat %0d of row %0d", sb_beat, entry.row));
+      if (row_beat != 0 && out_frame_start) begin
+        report_error($sformatf("out_frame_start on beat %0d of row %0d", row_beat, entry.row));
       end
-      if (out_row_end != (sb_beat == 255)) begin
-        report_error($sformatf("out_row_end is %0d on beat %0d of row %0d", out_row_end, sb_beat, entry.row));
+      if (out_row_end != (row_beat == 255)) begin
+        report_error($sformatf("out_row_end is %0d on beat %0d of row %0d", out_row_end, row_beat, entry.row));
       end
-      if (out_frame_end != (sb_beat == 255 && entry.frame_end)) begin
+      if (out_frame_end != (row_beat == 255 && entry.frame_end)) begin
         report_error($sformatf("out_frame_end is %0d on beat %0d of row %0d (expected on the last beat: %0d)",
-                               out_frame_end, sb_beat, entry.row, entry.frame_end));
+                               out_frame_end, row_beat, entry.row, entry.frame_end));
       end
-      wanted = expected_beats[entry.beats + sb_beat];
+      wanted = expected_beats[entry.beats + row_beat];
       if (out_data !== wanted) begin
-        report_error($sformatf("out_data of row %0d beat %0d: %s", entry.row, sb_beat, pixel_difference(out_data, wanted)));
+        report_error($sformatf("out_data of row %0d beat %0d: %s", entry.row, row_beat, pixel_difference(out_data, wanted)));
       end
     end
-    sb_beat++;
-    if (out_row_end || sb_beat == 256) begin
-      sb_in_row = 1'b0;
-      if (sb_index >= 0) begin
-        entry = expected_store[sb_index];
-        expected_store[sb_index].received = 1'b1;
-        sb_rows++;
-        sb_rows_total++;
-        sb_hits += entry.hits;
-        if (int'(cycle - sb_first_cycle + 1) > sb_max_row_cycles) sb_max_row_cycles = int'(cycle - sb_first_cycle + 1);
+    row_beat++;
+    if (out_row_end || row_beat == 256) begin
+      in_row = 1'b0;
+      if (row_index >= 0) begin
+        entry = expected_store[row_index];
+        expected_store[row_index].received = 1'b1;
+        rows_seen++;
+        rows_seen_total++;
+        hits_seen += entry.hits;
+        if (int'(cycle - row_first_cycle + 1) > longest_row_cycles) longest_row_cycles = int'(cycle - row_first_cycle + 1);
         if (capture_time.exists(entry.tag)) begin
           latency = cycles_between(capture_time[entry.tag], last_core_edge + core_period);
-          if (latency > sb_max_backlog) sb_max_backlog = latency;
+          if (latency > largest_backlog) largest_backlog = latency;
         end
       end
     end
@@ -500,7 +492,7 @@ module lacebark_cce_tb;
     return count;
   endfunction
 
-  // ---------------------------------------------------------------- sink
+  // sink
   int sink_mode = SINK_READY;
   int sink_budget = 16;
   int sink_length = 16;
@@ -559,7 +551,7 @@ module lacebark_cce_tb;
       if (core_low_edges == 3) begin
         core_judge = 1'b1;
         core_quiet = 1'b1;
-        sb_ignore = 1'b0;
+        ignore_beats = 1'b0;
       end
     end else begin
       core_low_edges = 0;
@@ -572,11 +564,11 @@ module lacebark_cce_tb;
   always @(negedge core_clk) begin : sink
     bit ready;
     if (core_quiet && out_valid) report_error("out_valid is 1 after a core reset before a new row can be ready");
-    if (core_judge && !sb_ignore && out_valid && !beat_waiting) begin
+    if (core_judge && !ignore_beats && out_valid && !beat_waiting) begin
       beat_waiting = 1'b1;
       beat_offer_time = last_core_edge;
     end
-    if (core_judge && !sb_ignore && out_valid && out_row_start && !sink_in_row) begin
+    if (core_judge && !ignore_beats && out_valid && out_row_start && !sink_in_row) begin
       sink_in_row = 1'b1;
       sink_beats = 0;
       sink_row_low = 0;
@@ -596,7 +588,7 @@ module lacebark_cce_tb;
     if (sink_in_row && !ready) sink_row_low++;
     out_ready = ready;
     if (core_judge && out_valid && !ready) stall_cycles++;
-    if (core_judge && !sb_ignore && out_valid && ready) begin
+    if (core_judge && !ignore_beats && out_valid && ready) begin
       take_beat(core_cycle + 1);
       beat_waiting = 1'b0;
       if (sink_in_row) begin
@@ -611,7 +603,7 @@ module lacebark_cce_tb;
     end
   end
 
-  // ---------------------------------------------------------------- output and APB rules
+  // output and APB rules
   wire [272:0] east_beat = {out_data, out_row_start, out_row_end, out_frame_start, out_frame_end, out_row};
   wire [46:0] apb_request = {apb_paddr, apb_pwrite, apb_pwdata};
 
@@ -684,7 +676,7 @@ module lacebark_cce_tb;
     if (apb_judge && apb_clk !== 1'b1) report_error("an APB output changed while apb_clk was low");
   end
 
-  // ---------------------------------------------------------------- APB master
+  // APB master
   bit apb_abandon = 1'b0;
   longint apb_transfers = 0;
   int apb_last_cycles = 0;
@@ -725,6 +717,64 @@ module lacebark_cce_tb;
     done = 1'b1;
   endtask
 
+  // One process drives and judges every transfer, since Verilator copies a task into each of its callers.
+  localparam int ACCESS_ANY = 0;
+  localparam int ACCESS_OK = 1;
+  localparam int ACCESS_VALUE = 2;
+  localparam int ACCESS_REFUSED = 3;
+
+  bit request_write;
+  logic [13:0] request_address;
+  logic [31:0] request_wdata;
+  int request_kind;
+  logic [31:0] request_expected;
+  string request_what;
+  logic [31:0] reply_rdata;
+  bit reply_slverr;
+  bit reply_done;
+  event request_posted;
+  event reply_posted;
+
+  initial begin : apb_master
+    forever begin
+      @(request_posted);
+      apb_transfer(request_write, request_address, request_wdata, reply_rdata, reply_slverr, reply_done);
+      if (request_kind != ACCESS_ANY) begin
+        if (!reply_done) begin
+          report_error($sformatf("%s: the %s of %h was abandoned", request_what, request_write ? "write" : "read", request_address));
+        end else if (request_kind == ACCESS_REFUSED) begin
+          if (!reply_slverr) report_error($sformatf("%s: %s of %h ended without PSLVERR", request_what, request_write ? "write" : "read", request_address));
+          else if (reply_rdata !== 32'h0) report_error($sformatf("%s: apb_prdata is %h with PSLVERR", request_what, reply_rdata));
+        end else if (reply_slverr) begin
+          report_error($sformatf("%s: %s of %h ended with PSLVERR", request_what, request_write ? "write" : "read", request_address));
+        end else if (request_kind == ACCESS_VALUE && reply_rdata !== request_expected) begin
+          report_error($sformatf("%s: register %h reads %h, expected %h", request_what, request_address, reply_rdata, request_expected));
+        end
+      end
+      ->reply_posted;
+    end
+  end
+
+  task automatic post_transfer(input bit write, input logic [13:0] address, input logic [31:0] wdata, input int kind,
+                             input logic [31:0] expected, input string what);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    request_kind = kind;
+    request_expected = expected;
+    request_what = what;
+    ->request_posted;
+    @(reply_posted);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [13:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    post_transfer(write, address, wdata, ACCESS_ANY, 32'h0, "");
+    rdata = reply_rdata;
+    slverr = reply_slverr;
+    done = reply_done;
+  endtask
+
   always @(negedge apb_rst_n) begin
     apb_abandon = 1'b1;
     apb_psel = 1'b0;
@@ -734,36 +784,20 @@ module lacebark_cce_tb;
   always @(posedge apb_rst_n) apb_abandon = 1'b0;
 
   task automatic reg_write(input logic [13:0] address, input logic [31:0] value);
-    logic [31:0] rdata;
-    bit slverr;
-    bit done;
-    apb_transfer(1'b1, address, value, rdata, slverr, done);
-    if (!done) report_error($sformatf("write to %h was abandoned", address));
-    else if (slverr) report_error($sformatf("write to %h ended with PSLVERR", address));
+    post_transfer(1'b1, address, value, ACCESS_OK, 32'h0, "register write");
   endtask
 
   task automatic reg_read(input logic [13:0] address, output logic [31:0] value);
-    bit slverr;
-    bit done;
-    apb_transfer(1'b0, address, '0, value, slverr, done);
-    if (!done) report_error($sformatf("read of %h was abandoned", address));
-    else if (slverr) report_error($sformatf("read of %h ended with PSLVERR", address));
+    post_transfer(1'b0, address, 32'h0, ACCESS_OK, 32'h0, "register read");
+    value = reply_rdata;
   endtask
 
   task automatic expect_register(input logic [13:0] address, input logic [31:0] wanted, input string what);
-    logic [31:0] value;
-    reg_read(address, value);
-    if (value !== wanted) report_error($sformatf("%s: register %h reads %h, expected %h", what, address, value, wanted));
+    post_transfer(1'b0, address, 32'h0, ACCESS_VALUE, wanted, what);
   endtask
 
   task automatic expect_slverr(input bit write, input logic [13:0] address, input logic [31:0] wdata, input string what);
-    logic [31:0] rdata;
-    bit slverr;
-    bit done;
-    apb_transfer(write, address, wdata, rdata, slverr, done);
-    if (!done) report_error($sformatf("%s: the transfer was abandoned", what));
-    else if (!slverr) report_error($sformatf("%s: %s of %h ended without PSLVERR", what, write ? "write" : "read", address));
-    else if (rdata !== 32'h0) report_error($sformatf("%s: apb_prdata is %h with PSLVERR", what, rdata));
+    post_transfer(write, address, wdata, ACCESS_REFUSED, 32'h0, what);
   endtask
 
   task automatic wait_idle(input string where);
@@ -780,7 +814,7 @@ module lacebark_cce_tb;
     end while (!value[0]);
   endtask
 
-  // ---------------------------------------------------------------- reference
+  // reference
   int ref_offset [4096];
   bit ref_offsets_known = 1'b0;
   int ref_sequence = 0;
@@ -826,9 +860,9 @@ module lacebark_cce_tb;
     ref_sync_flag = 1'b0;
     ref_sequence = 0;
     ref_sequence_known = 1'b1;
-    sb_rows = 0;
-    sb_hits = 0;
-    sb_drops = 0;
+    rows_seen = 0;
+    hits_seen = 0;
+    rows_dropped = 0;
     expect_overrun = 1'b0;
     expect_fifo_overflow = 1'b0;
   endfunction
@@ -891,7 +925,7 @@ module lacebark_cce_tb;
     if (!image) return;
 
     // segment means and the row median
-    for (int s = 0; s < 16; s++) begin
+    for (int s = 0; s < segment_count; s++) begin
       sum = 0;
       count = 0;
       for (int group = 32 * s; group < 32 * s + 32; group++) begin
@@ -1015,7 +1049,7 @@ module lacebark_cce_tb;
     ref_window(kind, code, window.first_word, window.tag);
   endfunction
 
-  // ---------------------------------------------------------------- own stimulus
+  // own stimulus
   int stimulus_skew_max = -1;
 
   function automatic int store_words();
@@ -1136,35 +1170,35 @@ module lacebark_cce_tb;
     if (clear) reg_write(REG_STATUS, STATUS_SYNC_ERROR | STATUS_FIFO_OVERFLOW | STATUS_ROW_OVERRUN);
   endtask
 
-  // the link must be quiet: a frame-start code still queued would sample the new values
-  task automatic apply_settings(input settings_t s, input bit enable);
+  // Settings wait for a quiet link, because a frame-start code still queued would sample them.
+  task automatic do_apply_settings(input settings_t s, input bit enable);
     if (link_queue.size() > 0 || link_busy) report_error("testbench: settings written while the link is busy");
     write_settings(s, enable, 1'b0);
     ref_regs = s;
     ref_enable = enable;
   endtask
 
-  task automatic clear_counters();
+  task automatic do_clear_counters();
     reg_write(REG_CTRL, ctrl_value(ref_enable, ref_regs) | CTRL_CLEAR);
     reg_write(REG_STATUS, STATUS_SYNC_ERROR | STATUS_FIFO_OVERFLOW | STATUS_ROW_OVERRUN);
     ref_frame_count = 0;
     ref_sync_count = 0;
     ref_empty_count = 0;
     ref_sync_flag = 1'b0;
-    sb_rows = 0;
-    sb_hits = 0;
-    sb_drops = 0;
+    rows_seen = 0;
+    hits_seen = 0;
+    rows_dropped = 0;
     expect_overrun = 1'b0;
     expect_fifo_overflow = 1'b0;
   endtask
 
-  task automatic check_counters(input string where);
+  task automatic do_check_counters(input string where);
     logic [31:0] status;
     expect_register(REG_FRAME_COUNT, ref_frame_count, {where, ": FRAME_COUNT"});
-    expect_register(REG_ROW_COUNT, sb_rows, {where, ": ROW_COUNT"});
-    expect_register(REG_HIT_COUNT, sb_hits, {where, ": HIT_COUNT"});
+    expect_register(REG_ROW_COUNT, rows_seen, {where, ": ROW_COUNT"});
+    expect_register(REG_HIT_COUNT, hits_seen, {where, ": HIT_COUNT"});
     expect_register(REG_SYNC_ERROR_COUNT, ref_sync_count, {where, ": SYNC_ERROR_COUNT"});
-    expect_register(REG_DROPPED_ROW_COUNT, sb_drops, {where, ": DROPPED_ROW_COUNT"});
+    expect_register(REG_DROPPED_ROW_COUNT, rows_dropped, {where, ": DROPPED_ROW_COUNT"});
     expect_register(REG_EMPTY_ROW_COUNT, ref_empty_count, {where, ": EMPTY_ROW_COUNT"});
     reg_read(REG_STATUS, status);
     if (status[8] != ref_sync_flag) report_error($sformatf("%s: STATUS.SYNC_ERROR is %0d", where, status[8]));
@@ -1172,43 +1206,44 @@ module lacebark_cce_tb;
     if (status[10] != expect_overrun) report_error($sformatf("%s: STATUS.ROW_OVERRUN is %0d", where, status[10]));
     if (status[1:0] != 2'b01) report_error($sformatf("%s: STATUS.IDLE/FRAME_ACTIVE are %0d/%0d when idle", where, status[0], status[1]));
     note($sformatf("%s: counters FRAME %0d ROW %0d HIT %0d SYNC_ERROR %0d DROPPED %0d EMPTY %0d, STATUS %h",
-                   where, ref_frame_count, sb_rows, sb_hits, ref_sync_count, sb_drops, ref_empty_count, status));
+                   where, ref_frame_count, rows_seen, hits_seen, ref_sync_count, rows_dropped, ref_empty_count, status));
   endtask
 
   // every row expected has arrived, the block is idle and nothing follows
-  task automatic wait_done(input string where);
+  task automatic do_wait_done(input string where);
     int rows_at_idle;
     link_drain();
     wait_idle(where);
-    rows_at_idle = sb_rows_total;
+    rows_at_idle = rows_seen_total;
     repeat (600) @(posedge core_clk);
-    if (sb_rows_total != rows_at_idle) report_error($sformatf("%s: a row left after STATUS.IDLE was 1", where));
-    if (sb_in_row) report_error($sformatf("%s: a row stopped after %0d beats", where, sb_beat));
+    if (rows_seen_total != rows_at_idle) report_error($sformatf("%s: a row left after STATUS.IDLE was 1", where));
+    if (in_row) report_error($sformatf("%s: a row stopped after %0d beats", where, row_beat));
     while (expected_queue.size() > 0) begin
       int index;
       index = expected_queue.pop_front();
       if (expected_store[index].optional) begin
-        sb_optional_lost++;
-      end else if (sb_allow_drop) begin
-        sb_drops++;
-        sb_drops_total++;
+        optional_rows_lost++;
+      end else if (drops_allowed) begin
+        rows_dropped++;
+        rows_dropped_total++;
         expect_overrun = 1'b1;
-        if (expected_store[index].frame_end) sb_dropped_frame_ends++;
+        if (expected_store[index].frame_end) frame_ends_dropped++;
       end else begin
         report_error($sformatf("%s: row with out_row %0d was never received", where, expected_store[index].row));
       end
     end
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // resets
   int resets_applied = 0;
 
   always @(negedge core_rst_n) begin
-    sb_ignore = 1'b1;
-    sb_in_row = 1'b0;
+    if (link_busy || link_queue.size() > 0 || window_inbox.size() > 0 || expected_queue.size() > 0 || in_row) ref_offsets_known = 1'b0;
+    ignore_beats = 1'b1;
+    in_row = 1'b0;
     sink_in_row = 1'b0;
     beat_waiting = 1'b0;
-    if (link_busy || link_queue.size() > 0 || expected_queue.size() > 0 || sb_in_row) ref_offsets_known = 1'b0;
+    window_inbox.delete();
     link_queue.delete();
     expected_queue.delete();
     ref_core_reset();
@@ -1241,7 +1276,7 @@ module lacebark_cce_tb;
     allow_rows();
   endtask
 
-  task automatic check_reset_values(input string where);
+  task automatic do_check_reset_values(input string where);
     expect_register(REG_CTRL, 32'h6, {where, ": CTRL"});
     expect_register(REG_STATUS, 32'h1, {where, ": STATUS"});
     expect_register(REG_HIT_THRESHOLD, 32'h7FFF, {where, ": HIT_THRESHOLD"});
@@ -1256,7 +1291,7 @@ module lacebark_cce_tb;
     expect_register(REG_EMPTY_ROW_COUNT, 32'h0, {where, ": EMPTY_ROW_COUNT"});
   endtask
 
-  // ---------------------------------------------------------------- case files
+  // case files
   typedef struct {
     bit is_settings;
     settings_t settings;
@@ -1369,7 +1404,7 @@ module lacebark_cce_tb;
       endcase
     end
 
-    // expected rows; a row with out_frame_start begins a new frame
+    // expected rows, a new frame at each out_frame_start
     file_rows.delete();
     line = 0;
     frame = -1;
@@ -1492,9 +1527,9 @@ module lacebark_cce_tb;
         link_drain();
         write_settings(case_actions[i].settings, 1'b1, first);
         if (first) begin
-          sb_rows = 0;
-          sb_hits = 0;
-          sb_drops = 0;
+          rows_seen = 0;
+          hits_seen = 0;
+          rows_dropped = 0;
         end
         first = 1'b0;
       end else begin
@@ -1512,10 +1547,10 @@ module lacebark_cce_tb;
     if (status[8] != case_sync_flag || status[10:9] != 2'b00 || status[1:0] != 2'b01) begin
       report_error($sformatf("case %s: STATUS is %h", name, status));
     end
-    if (sb_rows != case_counters[1]) report_error($sformatf("case %s: %0d rows received, %0d expected", name, sb_rows, case_counters[1]));
-    note($sformatf("case %s: %0d rows exact with their marks; counters and STATUS %h as the case file gives", name, sb_rows, status));
+    if (rows_seen != case_counters[1]) report_error($sformatf("case %s: %0d rows received, %0d expected", name, rows_seen, case_counters[1]));
+    note($sformatf("case %s: %0d rows exact with their marks; counters and STATUS %h as the case file gives", name, rows_seen, status));
     // the design's counters now hold the case's totals
-    sb_drops = 0;
+    rows_dropped = 0;
     expect_overrun = 1'b0;
     expect_fifo_overflow = 1'b0;
     ref_frame_count = case_counters[0];
@@ -1566,23 +1601,23 @@ module lacebark_cce_tb;
   task automatic wait_rows(input int count);
     int waited;
     waited = 0;
-    while (sb_rows < count) begin
+    while (rows_seen < count) begin
       @(posedge core_clk);
       waited++;
       if (waited == 20000) begin
-        report_error($sformatf("only %0d of %0d rows arrived", sb_rows, count));
+        report_error($sformatf("only %0d of %0d rows arrived", rows_seen, count));
         return;
       end
     end
   endtask
 
-  // a pulse on the named resets, placed in an APB transfer: cycle 0 is its setup phase
+  // reset pulse inside an APB transfer (cycle 0 is its setup phase)
   task automatic reset_in_transfer(input bit rx, input bit core, input bit apb, input int cycle, input bit write,
                                    input logic [13:0] address, input logic [31:0] value,
                                    output logic [31:0] rdata, output bit slverr, output bit done);
     fork
       begin
-        apb_transfer(write, address, value, rdata, slverr, done);
+        apb_access(write, address, value, rdata, slverr, done);
       end
       begin
         @(apb_setup_driven);
@@ -1597,12 +1632,12 @@ module lacebark_cce_tb;
     join
   endtask
 
-  // ---------------------------------------------------------------- table access
+  // table helpers
   function automatic logic [31:0] table_word(int word);
     return {16'(ref_offset[2 * word + 1]), 16'(ref_offset[2 * word])};
   endfunction
 
-  task automatic check_table(input int count, input string where);
+  task automatic do_check_table(input int count, input string where);
     int word;
     logic [31:0] value;
     for (int i = 0; i < count; i++) begin
@@ -1620,18 +1655,84 @@ module lacebark_cce_tb;
     ref_offset[2 * word + 1] = int'(value[31:16]);
   endtask
 
-  // ---------------------------------------------------------------- runs
+  // These checks run in one process and are called through short stubs, to keep the generated code small.
+  localparam int COMMAND_WAIT_DONE = 1;
+  localparam int COMMAND_CHECK_COUNTERS = 2;
+  localparam int COMMAND_CHECK_RESET_VALUES = 3;
+  localparam int COMMAND_CLEAR_COUNTERS = 4;
+  localparam int COMMAND_APPLY_SETTINGS = 5;
+  localparam int COMMAND_CHECK_TABLE = 6;
+
+  int command_code;
+  string command_text;
+  settings_t command_settings;
+  bit command_enable;
+  int command_count;
+  event command_posted;
+  event command_finished;
+
+  initial begin : command_server
+    forever begin
+      @(command_posted);
+      case (command_code)
+        COMMAND_WAIT_DONE: do_wait_done(command_text);
+        COMMAND_CHECK_COUNTERS: do_check_counters(command_text);
+        COMMAND_CHECK_RESET_VALUES: do_check_reset_values(command_text);
+        COMMAND_CLEAR_COUNTERS: do_clear_counters();
+        COMMAND_APPLY_SETTINGS: do_apply_settings(command_settings, command_enable);
+        COMMAND_CHECK_TABLE: do_check_table(command_count, command_text);
+        default: report_error("testbench: unknown command");
+      endcase
+      ->command_finished;
+    end
+  end
+
+  task automatic post_command(input int code, input string text);
+    command_code = code;
+    command_text = text;
+    ->command_posted;
+    @(command_finished);
+  endtask
+
+  task automatic wait_done(input string where);
+    post_command(COMMAND_WAIT_DONE, where);
+  endtask
+
+  task automatic check_counters(input string where);
+    post_command(COMMAND_CHECK_COUNTERS, where);
+  endtask
+
+  task automatic check_reset_values(input string where);
+    post_command(COMMAND_CHECK_RESET_VALUES, where);
+  endtask
+
+  task automatic clear_counters();
+    post_command(COMMAND_CLEAR_COUNTERS, "");
+  endtask
+
+  task automatic apply_settings(input settings_t s, input bit enable);
+    command_settings = s;
+    command_enable = enable;
+    post_command(COMMAND_APPLY_SETTINGS, "");
+  endtask
+
+  task automatic check_table(input int count, input string where);
+    command_count = count;
+    post_command(COMMAND_CHECK_TABLE, where);
+  endtask
+
+  // runs
   task automatic test_workload();
     sink_mode = SINK_READY;
-    sb_measure = 1'b1;
+    measure_latency = 1'b1;
     run_case("workload");
-    sb_measure = 1'b0;
-    if (sb_max_row_cycles == 0) report_error("workload: no row was measured");
-    $display("FIGURE pixels_per_cycle %0.3f", 4096.0 / real'(sb_max_row_cycles));
-    $display("FIGURE row_latency_cycles %0d", sb_max_latency);
-    if (sb_max_row_cycles > 256) report_error($sformatf("workload: a row took %0d cycles with the sink always ready", sb_max_row_cycles));
-    if (sb_max_latency > 48) report_error($sformatf("workload: row latency of %0d cycles is over 48", sb_max_latency));
-    note($sformatf("workload: slowest row %0d cycles, largest latency %0d cycles", sb_max_row_cycles, sb_max_latency));
+    measure_latency = 1'b0;
+    if (longest_row_cycles == 0) report_error("workload: no row was measured");
+    $display("FIGURE pixels_per_cycle %0.3f", 4096.0 / real'(longest_row_cycles));
+    $display("FIGURE row_latency_cycles %0d", largest_latency);
+    if (longest_row_cycles > 256) report_error($sformatf("workload: a row took %0d cycles with the sink always ready", longest_row_cycles));
+    if (largest_latency > 48) report_error($sformatf("workload: row latency of %0d cycles is over 48", largest_latency));
+    note($sformatf("workload: slowest row %0d cycles, largest latency %0d cycles", longest_row_cycles, largest_latency));
   endtask
 
   task automatic test_stalls();
@@ -1641,13 +1742,13 @@ module lacebark_cce_tb;
     if (sink_max_row_low != 16) report_error($sformatf("stalls: the random sink reached %0d stall cycles in a row, not 16", sink_max_row_low));
     note($sformatf("stalls: workload case exact with random stalls of up to 16 cycles a row (%0d stalled cycles)", stall_cycles));
 
-    // DR-2: rx_clk +100 ppm, 16 stall cycles in every row
+    // DR-2 at rx_clk +100 ppm, 16 stall cycles in every row
     apply_settings(frame_settings(), 1'b1);
     clear_counters();
     sink_mode = SINK_FIXED;
     sink_length = 16;
     sink_beat_choice = -1;
-    sb_max_backlog = 0;
+    largest_backlog = 0;
     begin
       window_t window;
       window = new_window(CODE_START_SHIELDED, scene_row(0));
@@ -1660,60 +1761,60 @@ module lacebark_cce_tb;
     sink_extra_rows = 8;
     sink_extra_length = 14;
     wait_done("stalls frame 1");
-    note($sformatf("stalls: +100 ppm frame with 112 cycles of extra backlog, largest capture-to-last-beat %0d cycles", sb_max_backlog));
+    note($sformatf("stalls: +100 ppm frame with 112 cycles of extra backlog, largest capture-to-last-beat %0d cycles", largest_backlog));
     sink_max_row_low = 0;
-    sb_max_backlog = 0;
+    largest_backlog = 0;
     for (int f = 0; f < 3; f++) send_frame(1, 40, 2);
     wait_done("stalls frames 2 to 4");
     check_counters("stalls +100 ppm");
     if (sink_max_row_low != 16) report_error($sformatf("stalls: the sink stalled %0d cycles in a row, not 16", sink_max_row_low));
     note($sformatf("stalls: 144 image rows at +100 ppm with 16 stall cycles in every row, no drop, largest capture-to-last-beat %0d cycles",
-                   sb_max_backlog));
+                   largest_backlog));
   endtask
 
   task automatic test_overrun();
-    int frame_start_tag;
+    int stalled_row_tag;
     logic [31:0] status;
     int drops_before;
     apply_settings(frame_settings(), 1'b1);
     clear_counters();
-    sb_allow_drop = 1'b1;
+    drops_allowed = 1'b1;
     sink_mode = SINK_FIXED;
     sink_length = 0;
     sink_beat_choice = -1;
 
     // stalls of 150 cycles a row until rows are dropped
     send_frame(1, 16, 2);
-    wait (sb_rows >= 3);
+    wait (rows_seen >= 3);
     sink_length = 150;
-    wait (sb_rows >= 10);
+    wait (rows_seen >= 10);
     sink_length = 0;
     wait_done("overrun frame 1");
-    if (sb_drops == 0) report_error("overrun: stalls of 150 cycles a row dropped no row");
-    note($sformatf("overrun: %0d rows dropped by 150-cycle stalls, the rest exact", sb_drops));
+    if (rows_dropped == 0) report_error("overrun: stalls of 150 cycles a row dropped no row");
+    note($sformatf("overrun: %0d rows dropped by 150-cycle stalls, the rest exact", rows_dropped));
     apply_settings(frame_settings(), 1'b1);
 
     // one stall of 2500 cycles, so the frame's last rows are dropped
-    drops_before = sb_drops;
+    drops_before = rows_dropped;
     void'(send_row(CODE_START_SHIELDED, 0));
     void'(send_row(CODE_IMAGE, 2));
-    frame_start_tag = send_row(CODE_IMAGE, 2);
+    stalled_row_tag = send_row(CODE_IMAGE, 2);
     for (int r = 0; r < 5; r++) void'(send_row(CODE_IMAGE, 2));
     send_end();
     send_frame(1, 7, 2);
-    wait_link_word(frame_start_tag, 0);
+    wait_link_word(stalled_row_tag, 0);
     sink_beat_choice = 10;
     sink_extra_rows = 1;
     sink_extra_length = 2500;
     link_drain();
     wait (sink_extra_rows == 0);
     wait_done("overrun long stall");
-    if (sb_dropped_frame_ends == 0) report_error("overrun: no frame lost its last row");
+    if (frame_ends_dropped == 0) report_error("overrun: no frame lost its last row");
     note($sformatf("overrun: a 2500-cycle stall dropped %0d rows, %0d of them the last row of a frame (no out_frame_end)",
-                   sb_drops - drops_before, sb_dropped_frame_ends));
+                   rows_dropped - drops_before, frame_ends_dropped));
 
     // recovery, with no drop allowed
-    sb_allow_drop = 1'b0;
+    drops_allowed = 1'b0;
     sink_beat_choice = -1;
     send_frame(1, 7, 2);
     wait_done("overrun recovery");
@@ -1722,8 +1823,8 @@ module lacebark_cce_tb;
     expect_overrun = 1'b0;
     reg_read(REG_STATUS, status);
     if (status[10]) report_error("overrun: STATUS.ROW_OVERRUN did not clear on a write of 1");
-    expect_register(REG_DROPPED_ROW_COUNT, sb_drops, "overrun: DROPPED_ROW_COUNT after the W1C");
-    note($sformatf("overrun: DROPPED_ROW_COUNT %0d as seen at the port, ROW_OVERRUN set and cleared, recovery frame exact", sb_drops));
+    expect_register(REG_DROPPED_ROW_COUNT, rows_dropped, "overrun: DROPPED_ROW_COUNT after the W1C");
+    note($sformatf("overrun: DROPPED_ROW_COUNT %0d as seen at the port, ROW_OVERRUN set and cleared, recovery frame exact", rows_dropped));
   endtask
 
   task automatic test_skew();
@@ -1770,7 +1871,7 @@ module lacebark_cce_tb;
     #(50.0);
     allow_rows();
 
-    // DR-7: a frame-end code spoiled on one lane, closed by the timeout
+    // DR-7, a frame-end code spoiled on one lane
     s = frame_settings();
     s.frame_timeout = 3;
     apply_settings(s, 1'b1);
@@ -1802,7 +1903,7 @@ module lacebark_cce_tb;
     expect_register(REG_OFFSET + 14'(400), 32'h1234_0567, "sync_errors: OFFSET word 100");
     note($sformatf("sync_errors: spoiled frame-end code, frame closed by the timeout after about %0d cycles, no out_frame_end, IDLE reached, OFFSET access works", cycles));
 
-    // FIFO overflow: rx_clk far too fast for one row, with the offsets held
+    // FIFO overflow from an rx_clk far too fast, with the offsets held
     s = normal_settings();
     s.update_enable = 1'b0;
     apply_settings(s, 1'b1);
@@ -1859,7 +1960,6 @@ module lacebark_cce_tb;
 
   task automatic test_apb();
     logic [31:0] value;
-    logic [31:0] wanted;
     settings_t s;
     int word;
     logic [13:0] unmapped [8];
@@ -1881,7 +1981,8 @@ module lacebark_cce_tb;
       expect_register(writable[i], masks[i], "apb: all ones");
       reg_write(writable[i], 32'h0);
       expect_register(writable[i], 32'h0, "apb: zero");
-      held[i] = random_word() & ~32'h1;
+      held[i] = random_word();
+      if (writable[i] == REG_CTRL) held[i][0] = 1'b0;
       reg_write(writable[i] | 14'(1 + random_below(3)), held[i]);
       expect_register(writable[i] | 14'(random_below(4)), held[i] & masks[i], "apb: random value, paddr[1:0] ignored");
     end
@@ -1961,8 +2062,8 @@ module lacebark_cce_tb;
     ref_frame_count = 0;
     ref_sync_count = 0;
     ref_empty_count = 0;
-    sb_rows = 0;
-    sb_hits = 0;
+    rows_seen = 0;
+    hits_seen = 0;
     note("apb: all six counters count, STATUS.SYNC_ERROR clears only on a write of 1 to it, CLEAR_COUNTERS zeroes the counters");
 
     // IDLE is 0 while a frame is open
@@ -2001,7 +2102,7 @@ module lacebark_cce_tb;
     check_table(8, "apb: OFFSET table after the held row");
     note("apb: a row held at the port keeps IDLE at 0 and table access refused");
 
-    // a core reset: every access ends with PSLVERR, registers return to their reset values, the table is kept
+    // accesses during a core reset
     core_rst_n = 1'b0;
     resets_applied++;
     repeat (5) @(posedge apb_clk);
@@ -2077,7 +2178,7 @@ module lacebark_cce_tb;
     end
     note("reset_rx: a reset in a preamble or after a code word loses that row only");
 
-    // a few words after the end of a row: the row may or may not be complete
+    // a few words after the end of a row, which may or may not be complete
     apply_settings(frame_settings(), 1'b1);
     void'(send_row(CODE_START_SHIELDED, 0));
     void'(send_row(CODE_IMAGE, 2));
@@ -2085,7 +2186,7 @@ module lacebark_cce_tb;
     rx_reset_at(tag, 4 + 255, 2);
     make_optional(tag);
     rx_reset_aftermath("reset_rx at the end of a row");
-    note($sformatf("reset_rx: a reset three words after a row's last word (row %s)", sb_optional_lost > 0 ? "lost" : "sent"));
+    note($sformatf("reset_rx: a reset three words after a row's last word (row %s)", optional_rows_lost > 0 ? "lost" : "sent"));
 
     // in a shielded frame-start row
     apply_settings(frame_settings(), 1'b1);
@@ -2129,7 +2230,7 @@ module lacebark_cce_tb;
     logic [31:0] rdata;
     bit slverr;
     bit done;
-    int refused;
+    string refused_cycles;
 
     // in mid-traffic, with an APB access in the first cycle after the reset
     apply_settings(frame_settings(), 1'b1);
@@ -2153,7 +2254,7 @@ module lacebark_cce_tb;
     check_counters("reset_core next frame");
     note("reset_core: a reset in traffic ends every row in flight; registers at reset values; the next frame is exact");
 
-    // DR-6: during a stall, with out_ready held low through the reset
+    // DR-6, a reset during a stall with out_ready held low throughout
     apply_settings(frame_settings(), 1'b1);
     sink_mode = SINK_HOLD;
     send_frame(1, 2, 2);
@@ -2172,7 +2273,7 @@ module lacebark_cce_tb;
     check_counters("reset_core after the stall");
     note("reset_core: a reset during a stall leaves no stale beat; out_valid is 0 from the third edge on");
 
-    // with the block idle: the offset table is kept
+    // idle reset keeps the offset table
     reg_write(REG_CTRL, ctrl_value(1'b0, ref_regs));
     ref_enable = 1'b0;
     check_table(8, "reset_core: OFFSET table before an idle reset");
@@ -2186,26 +2287,27 @@ module lacebark_cce_tb;
     check_counters("reset_core frame on kept offsets");
     note("reset_core: the kept table and ROW_SEQUENCE 0 give an exact frame with no offset set-up row");
 
-    // a transfer that the reset interrupts in its setup phase
+    // transfer interrupted in its setup phase
     reset_in_transfer(1'b0, 1'b1, 1'b0, 0, 1'b0, REG_HIT_THRESHOLD, 32'h0, rdata, slverr, done);
     if (!done || !slverr) report_error("reset_core: a transfer that core_rst_n interrupts did not end with PSLVERR");
     allow_rows();
 
-    // DR-4: a write interrupted in each APB cycle is never carried out after the reset
+    // DR-4, a write interrupted in each APB cycle
     reg_write(REG_HIT_THRESHOLD, 32'h0101);
     length = apb_last_cycles + 1;
     pulse_resets(1'b0, 1'b1, 1'b0, 40.0);
-    refused = 0;
+    refused_cycles = "";
     for (int cycle = 0; cycle <= length + 1; cycle++) begin
       reset_in_transfer(1'b0, 1'b1, 1'b0, cycle, 1'b1, REG_HIT_THRESHOLD, 32'h1200 + cycle, rdata, slverr, done);
       if (!done) report_error("reset_core: the master lost a transfer");
-      if (slverr) refused++;
+      if (slverr) refused_cycles = {refused_cycles, $sformatf(" %0d", cycle)};
       expect_register(REG_HIT_THRESHOLD, 32'h7FFF, $sformatf("reset_core: HIT_THRESHOLD right after a reset in cycle %0d of a write", cycle));
       repeat (20) @(posedge apb_clk);
       expect_register(REG_HIT_THRESHOLD, 32'h7FFF, $sformatf("reset_core: HIT_THRESHOLD later, reset in cycle %0d of a write", cycle));
     end
     allow_rows();
-    note($sformatf("reset_core: a core reset in each of the %0d cycles of a register write (%0d ended with PSLVERR) leaves the reset value", length + 2, refused));
+    note($sformatf("reset_core: a core reset in each of the %0d cycles of a register write (PSLVERR in cycles%s) leaves the reset value",
+                   length + 2, refused_cycles));
 
     apply_settings(frame_settings(), 1'b1);
     send_frame(1, 3, 2);
@@ -2232,7 +2334,7 @@ module lacebark_cce_tb;
     apply_settings(normal_settings(), 1'b0);
     completed = 0;
     for (int cycle = 0; cycle <= length + 1; cycle++) begin
-      // CLEAR_COUNTERS interrupted: SYNC_ERROR_COUNT is either kept or 0, and stays so
+      // interrupted CLEAR_COUNTERS leaves SYNC_ERROR_COUNT kept or 0, for good
       window = new_window(32'h700, -1);
       window.gap = 270;
       void'(send_window(window));
@@ -2339,7 +2441,8 @@ module lacebark_cce_tb;
     send_frame(1, 3, 2);
     wait_done("reset_all last frame");
     check_counters("reset_all last frame");
-    note($sformatf("reset_all: %0d resets alone and together across the FIFO transfer of a row's last word; the row is whole or gone, and every next frame is exact", scenario));
+    note($sformatf("reset_all: %0d resets alone and together across the FIFO transfer of a row's last word (%0d such rows lost, the rest whole); every next frame is exact",
+                   scenario, optional_rows_lost));
   endtask
 
   task automatic test_ppm();
@@ -2357,29 +2460,130 @@ module lacebark_cce_tb;
     note("ppm: two frames exact at rx_clk -100 ppm with random stalls of up to 16 cycles a row");
   endtask
 
-  // ---------------------------------------------------------------- main
+  // main
   int seed = 1;
   real watchdog_ns = 2.0e6;
 
   task automatic finish_bench();
     $display("SUMMARY test %s: %0d rows and %0d beats checked, %0d rows dropped by overrun, %0d optional rows lost, %0d stall cycles",
-             test_name, sb_rows_total, sb_beats_total, sb_drops_total, sb_optional_lost, stall_cycles);
+             test_name, rows_seen_total, beats_seen_total, rows_dropped_total, optional_rows_lost, stall_cycles);
     $display("SUMMARY test %s: %0d APB transfers, %0d with PSLVERR, %0d wait cycles, %0d resets, %0d APB cycles in reset",
              test_name, apb_transfers, apb_slverr_seen, apb_wait_cycles, resets_applied, apb_reset_cycles);
-    if (!bench_done) begin
-      bench_done = 1'b1;
-      if (error_count == 0) $display("BENCH PASS");
-      else $display("BENCH FAIL: test %s, %0d error(s)", test_name, error_count);
+    if (!log.done) begin
+      log.done = 1'b1;
+      if (log.errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: test %s, %0d error(s)", test_name, log.errors);
     end
     $finish;
   endtask
 
+  // One process per run, because Verilator builds each process as one function and a single
+  // process holding every run takes minutes to compile.
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+
+  initial begin : run_workload
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_stalls
+    wait (run_started);
+    if (test_name == "stalls") begin
+      test_stalls();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_overrun
+    wait (run_started);
+    if (test_name == "overrun") begin
+      test_overrun();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_skew
+    wait (run_started);
+    if (test_name == "skew") begin
+      test_skew();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_sync_errors
+    wait (run_started);
+    if (test_name == "sync_errors") begin
+      test_sync_errors();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_pixels
+    wait (run_started);
+    if (test_name == "pixels") begin
+      test_pixels();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_apb
+    wait (run_started);
+    if (test_name == "apb") begin
+      test_apb();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_rx
+    wait (run_started);
+    if (test_name == "reset_rx") begin
+      test_reset_rx();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_core
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_apb
+    wait (run_started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_reset_all
+    wait (run_started);
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_ppm
+    wait (run_started);
+    if (test_name == "ppm") begin
+      test_ppm();
+      run_finished = 1'b1;
+    end
+  end
+
   initial begin : watchdog
     wait (clocks_configured);
     #(watchdog_ns);
-    if (!bench_done) begin
+    if (!log.done) begin
       $display("ERROR at %0.3f ns: watchdog, test %s did not finish", $realtime, test_name);
-      bench_done = 1'b1;
+      log.done = 1'b1;
       $display("BENCH FAIL: test %s, watchdog", test_name);
       $finish;
     end
@@ -2388,28 +2592,30 @@ module lacebark_cce_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("max_errors=%d", log.limit));
     void'($value$plusargs("period_ns=%f", core_period));
     stimulus = new(seed);
+    log.test = test_name;
     core_phase = 0.05 + 0.9 * random_fraction();
     rx_phase = 0.05 + 0.9 * random_fraction();
     apb_phase = 0.5 + 9.0 * random_fraction();
     for (int c = 0; c < column_count; c++) ref_offset[c] = 0;
     ref_core_reset();
     ref_offsets_known = 1'b0;
+    // about three times each run's own length
     case (test_name)
-      "workload": watchdog_ns = 60.0e3;
-      "stalls": watchdog_ns = 120.0e3;
-      "overrun": watchdog_ns = 120.0e3;
-      "skew": watchdog_ns = 120.0e3;
-      "sync_errors": watchdog_ns = 120.0e3;
-      "pixels": watchdog_ns = 60.0e3;
-      "apb": watchdog_ns = 200.0e3;
-      "reset_rx": watchdog_ns = 120.0e3;
-      "reset_core": watchdog_ns = 120.0e3;
-      "reset_apb": watchdog_ns = 120.0e3;
-      "reset_all": watchdog_ns = 200.0e3;
-      "ppm": watchdog_ns = 120.0e3;
+      "workload": watchdog_ns = 30.0e3;
+      "stalls": watchdog_ns = 150.0e3;
+      "overrun": watchdog_ns = 60.0e3;
+      "skew": watchdog_ns = 60.0e3;
+      "sync_errors": watchdog_ns = 70.0e3;
+      "pixels": watchdog_ns = 40.0e3;
+      "apb": watchdog_ns = 100.0e3;
+      "reset_rx": watchdog_ns = 60.0e3;
+      "reset_core": watchdog_ns = 70.0e3;
+      "reset_apb": watchdog_ns = 60.0e3;
+      "reset_all": watchdog_ns = 250.0e3;
+      "ppm": watchdog_ns = 60.0e3;
       default: watchdog_ns = 10.0e3;
     endcase
     if (test_name == "reset_all") begin
@@ -2421,21 +2627,12 @@ module lacebark_cce_tb;
              test_name, seed, core_period, core_phase, rx_phase, apb_phase);
     clocks_configured = 1'b1;
     if (test_name != "reset_all") initial_reset();
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "overrun": test_overrun();
-      "skew": test_skew();
-      "sync_errors": test_sync_errors();
-      "pixels": test_pixels();
-      "apb": test_apb();
-      "reset_rx": test_reset_rx();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "reset_all": test_reset_all();
-      "ppm": test_ppm();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "stalls", "overrun", "skew", "sync_errors", "pixels", "apb", "reset_rx", "reset_core",
+                            "reset_apb", "reset_all", "ppm"})) begin
+      report_error($sformatf("unknown test %s", test_name));
+    end
+    run_started = 1'b1;
+    wait (run_finished);
     finish_bench();
   end
 
