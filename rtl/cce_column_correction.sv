@@ -75,8 +75,8 @@ module cce_column_correction (
   logic              s3_abort;
   logic [15:0][16:0] s3_difference;
   logic [255:0]      s3_offset;
-  logic [15:0]       s3_dither;
-  logic [3:0]        s3_shift;
+  logic [1:0][15:0]  s3_dither;
+  logic [1:0][3:0]   s3_shift;
   logic [7:0]        s3_index;
   logic              s3_first;
   logic              s3_last;
@@ -86,7 +86,8 @@ module cce_column_correction (
 
   logic              s4_update;
   logic              s4_table;
-  logic [15:0][16:0] s4_step;
+  logic [15:0][17:0] s4_dithered;
+  logic [15:0][3:0]  s4_shift;
   logic [255:0]      s4_offset;
 
   logic              s5_update;
@@ -415,8 +416,8 @@ module cce_column_correction (
   always_ff @(posedge stage3_clock) begin
     s3_difference <= difference;
     s3_offset <= offset_selected;
-    s3_dither <= dither;
-    s3_shift <= s2_shift;
+    s3_dither <= {2{dither}};
+    s3_shift <= {2{s2_shift}};
     s3_index <= s2_index;
     s3_first <= s2_first;
     s3_last <= s2_last;
@@ -425,17 +426,18 @@ module cce_column_correction (
     s3_update <= s2_update;
   end
 
-  // Hit compare and dithered shift
+  // Hit compare and dither
+  // The dither and the shift are kept as one copy for each half of the lanes, because the update logic of
+  // lanes 0 to 7 stands below the bank stacks and that of lanes 8 to 15 above them, about 95 um apart. In
+  // stage 4 each lane has its own copy of the shift, which selects 68 muxes of that lane's shifter.
   logic [15:0]       hit;
   logic [255:0]      corrected;
   logic [15:0][17:0] dithered;
-  logic [15:0][16:0] step;
 
-  for (genvar j = 0; j < 16; j++) begin : g_shift
+  for (genvar j = 0; j < 16; j++) begin : g_dither
     assign corrected[16*j +: 16] = s3_difference[j][16:1];
     assign hit[j] = s3_image && ($signed(s3_difference[j][16:1]) >= $signed(hit_threshold));
-    assign dithered[j] = {s3_difference[j][16], s3_difference[j]} + {2'b00, s3_dither};
-    assign step[j] = 17'($signed(dithered[j]) >>> s3_shift);
+    assign dithered[j] = {s3_difference[j][16], s3_difference[j]} + {2'b00, s3_dither[j / 8]};
   end
 
   // Stage 4, corrected word out
@@ -480,14 +482,17 @@ module cce_column_correction (
 
   always_ff @(posedge stage4_clock) begin
     c_data <= corrected;
-    s4_step <= step;
+    s4_dithered <= dithered;
+    for (int j = 0; j < 16; j++) begin
+      s4_shift[j] <= s3_shift[j / 8];
+    end
     s4_offset <= s3_offset;
   end
 
   // The frame settings are read up to four cycles after s0 and change only at a frame-start code, which
   // trails the previous frame's last word by more than that, so no copy is kept per row.
 
-  // Step clip. The low side compares against ~limit, which is -limit - 1, to keep the negation's carry
+  // Shift and clip. The low side compares against ~limit, which is -limit - 1, to keep the negation's carry
   // chain off the compare.
   logic [16:0]       limit_high;
   logic [16:0]       limit_below;
@@ -499,12 +504,14 @@ module cce_column_correction (
   assign limit_low = ~clip_limit + 16'd1;
 
   for (genvar j = 0; j < 16; j++) begin : g_clip
-    logic over;
-    logic under;
+    logic [16:0] step;
+    logic        over;
+    logic        under;
 
-    assign over = $signed(s4_step[j]) > $signed(limit_high);
-    assign under = $signed(s4_step[j]) <= $signed(limit_below);
-    assign clipped[j] = over ? clip_limit : under ? limit_low : s4_step[j][15:0];
+    assign step = 17'($signed(s4_dithered[j]) >>> s4_shift[j]);
+    assign over = $signed(step) > $signed(limit_high);
+    assign under = $signed(step) <= $signed(limit_below);
+    assign clipped[j] = over ? clip_limit : under ? limit_low : step[15:0];
   end
 
   // Stage 5, clipped step

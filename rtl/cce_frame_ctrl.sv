@@ -96,6 +96,7 @@ module cce_frame_ctrl (
   logic        frame_banding;
   logic [15:0] frame_timeout;
   logic [23:0] quiet;
+  logic        at_timeout;
   logic [1:0]  error_backlog;
   logic        recent;
 
@@ -109,7 +110,7 @@ module cce_frame_ctrl (
   assign in_words = link_state == LINK_WORDS;
   assign in_skip = link_state == LINK_SKIP;
   assign at_last_index = word_index == 8'd255;
-  assign timed_out = frame_open & (quiet[23:8] == frame_timeout);
+  assign timed_out = frame_open & at_timeout;
 
   // Next state
   link_state_t link_next;
@@ -122,6 +123,7 @@ module cce_frame_ctrl (
   logic [12:0] count_next;
   logic [12:0] number_next;
   logic        emit;
+  logic        start_row;
   logic        abort;
   logic        open_frame;
   logic        close_normal;
@@ -135,6 +137,15 @@ module cce_frame_ctrl (
   assign lost_counts = (in_coded | in_words) ? row_active : frame_open;
   assign send_now = row_image & buffer_free;
 
+  // Row words go on only while no window or timeout breaks the row. The tags are exclusive and none is
+  // taken in rx_rst_n, so these are the conditions of the word branches below, written flat to keep the
+  // path from the FIFO's output register short.
+  assign quiet_clear = is_window;
+  assign start_row = is_first & in_coded & row_active & !timed_out;
+  assign emit = row_active & !timed_out & ((is_first & in_coded)
+                                           | (is_word & in_words & !at_last_index)
+                                           | (is_last & in_words & at_last_index));
+
   always_comb begin
     link_next = link_state;
     index_next = word_index;
@@ -145,12 +156,10 @@ module cce_frame_ctrl (
     last_sent_next = last_sent;
     count_next = window_count;
     number_next = coded_number;
-    emit = 1'b0;
     abort = 1'b0;
     open_frame = 1'b0;
     close_normal = 1'b0;
     mark = 1'b0;
-    quiet_clear = 1'b0;
     errors = 2'd0;
 
     if (!rx_rst_n) begin
@@ -163,7 +172,6 @@ module cce_frame_ctrl (
       abort = in_words & row_active;
       errors = {1'b0, (in_coded | in_words) & row_active};
       last_sent_next = 1'b0;
-      quiet_clear = 1'b1;
       index_next = 8'd0;
       link_next = LINK_GAP;
 
@@ -219,17 +227,14 @@ module cce_frame_ctrl (
         link_next = LINK_SKIP;
       end
     end else if (is_first & in_coded) begin
-      emit = row_active;
       index_next = 8'd1;
       link_next = LINK_WORDS;
       if (row_active) begin
         last_sent_next = send_now;
       end
     end else if (is_word & in_words & !at_last_index) begin
-      emit = row_active;
       index_next = word_index + 8'd1;
     end else if (is_last & in_words & at_last_index) begin
-      emit = row_active;
       link_next = LINK_GAP;
     end else if (is_last & in_skip) begin
       link_next = LINK_GAP;
@@ -274,7 +279,7 @@ module cce_frame_ctrl (
   always_ff @(posedge clk) begin
     if (open_frame) begin
       sent_any <= 1'b0;
-    end else if (emit & is_first & send_now) begin
+    end else if (start_row & send_now) begin
       sent_any <= 1'b1;
     end else if (abort & row_frame_start) begin
       sent_any <= 1'b0;
@@ -282,12 +287,20 @@ module cce_frame_ctrl (
   end
 
   // Frame timeout
+  // The compare is made on the next count and registered, to keep it off the path from the FIFO. A window
+  // clears the count, and the limit changes only at a frame-start code, which is a window, so at_timeout
+  // always equals the compare of the current count and limit. The limit is never 0.
+  logic [23:0] quiet_count;
+
+  assign quiet_count = frame_open ? quiet + 24'd1 : quiet;
+
   always_ff @(posedge clk) begin
     if (quiet_clear) begin
       quiet <= 24'd0;
-    end else if (frame_open) begin
-      quiet <= quiet + 24'd1;
+    end else begin
+      quiet <= quiet_count;
     end
+    at_timeout <= !quiet_clear & (quiet_count[23:8] == frame_timeout);
   end
 
   // Frame settings
@@ -317,7 +330,7 @@ module cce_frame_ctrl (
       w_abort <= 1'b0;
     end else begin
       w_valid <= emit;
-      w_first <= emit & is_first;
+      w_first <= start_row;
       w_last <= emit & is_last;
       w_abort <= abort;
     end
@@ -325,7 +338,7 @@ module cce_frame_ctrl (
 
   // Row descriptor, held from word 0 until the next row's word 0
   always_ff @(posedge clk) begin
-    if (emit & is_first) begin
+    if (start_row) begin
       w_image <= row_image;
       w_send <= send_now;
       row_number <= coded_number;
@@ -353,7 +366,7 @@ module cce_frame_ctrl (
       error_backlog <= 2'(error_total - {2'd0, error_now});
       ev_sync_error <= error_now;
       ev_frame <= close_normal;
-      ev_dropped_row <= emit & is_first & row_image & !buffer_free;
+      ev_dropped_row <= start_row & row_image & !buffer_free;
       frame_end_mark <= mark;
     end
   end

@@ -676,6 +676,36 @@ module lacebark_cce_tb;
     if (apb_judge && apb_clk !== 1'b1) report_error("an APB output changed while apb_clk was low");
   end
 
+  // IDLE against rows that are surely in the block
+  // A row is in the block from the capture of its last pixel until its last beat is taken. Rows that may
+  // be dropped or lost are left out, so the check only fails where every reading of the rules agrees.
+  real busy_since = -1.0;
+  real apb_setup_time = 0.0;
+  longint idle_reads = 0;
+  longint idle_reads_judged = 0;
+
+  always @(negedge core_clk) begin : busy_watch
+    bit busy;
+    expected_row_t head;
+    busy = core_judge && out_valid;
+    if (core_judge && !drops_allowed && expected_queue.size() > 0) begin
+      head = expected_store[expected_queue[0]];
+      if (!head.optional && capture_time.exists(head.tag) && capture_time[head.tag] < $realtime) busy = 1'b1;
+    end
+    if (!busy || !core_rst_n) busy_since = -1.0;
+    else if (busy_since < 0.0) busy_since = $realtime;
+  end
+
+  function automatic void check_idle(bit idle);
+    idle_reads++;
+    if (busy_since < 0.0 || busy_since > apb_setup_time - 2.0 * core_period) return;
+    idle_reads_judged++;
+    if (idle) begin
+      report_error($sformatf("STATUS.IDLE is 1, read from %0.3f ns on while a row was in the block or at the port since %0.3f ns",
+                             apb_setup_time, busy_since));
+    end
+  endfunction
+
   // APB master
   bit apb_abandon = 1'b0;
   longint apb_transfers = 0;
@@ -695,6 +725,7 @@ module lacebark_cce_tb;
     apb_pwdata = wdata;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
+    apb_setup_time = $realtime;
     ->apb_setup_driven;
     @(negedge apb_clk);
     if (apb_abandon) return;
@@ -751,6 +782,7 @@ module lacebark_cce_tb;
           report_error($sformatf("%s: register %h reads %h, expected %h", request_what, request_address, reply_rdata, request_expected));
         end
       end
+      if (reply_done && !reply_slverr && !request_write && request_address[13:2] == REG_STATUS[13:2]) check_idle(reply_rdata[0]);
       ->reply_posted;
     end
   end
@@ -1061,6 +1093,57 @@ module lacebark_cce_tb;
 
   function automatic int scene_row(int hits);
     stimulus.scene_row(hits);
+    return store_words();
+  endfunction
+
+  // Pixels whose offset steps land near +limit or -limit, from the offsets and ROW_SEQUENCE that the row
+  // will meet, so the reference must have taken every window before it
+  int steps_inside [2][16];
+  int steps_outside [2][16];
+
+  function automatic int clip_row(bit image, int shift, int limit);
+    int rounding;
+    int reach;
+    int offset;
+    int level;
+    int step;
+    rounding = reverse_bits(ref_sequence, shift);
+    for (int c = 0; c < column_count; c++) begin
+      offset = ref_offset[c];
+      reach = (limit + random_below(9) - 4) << shift;
+      if (offset + reach > 64000 || (offset >= reach && random_below(2) == 0)) reach = -reach;
+      level = offset + reach + (1 << shift) / 2 - rounding + 8;
+      stimulus.pixels[c] = (level < 0) ? 0 : clamp(level / 16, 0, 4000);
+
+      // steps within four of the limit, by row type and lane
+      step = (difference(stimulus.pixels[c], offset) + rounding) >>> shift;
+      if (step < 0) step = -step;
+      if (step >= limit - 4 && step < limit) steps_inside[image][c % 16]++;
+      if (step > limit && step <= limit + 4) steps_outside[image][c % 16]++;
+    end
+    stimulus.pack();
+    return store_words();
+  endfunction
+
+  // Segment levels a few LSBs apart, so the row median rests on the low bits of the means. Every pixel
+  // of an empty segment is a hit.
+  function automatic int banded_row(int spread, int empty_segments, int hit_level);
+    int base;
+    int level;
+    int column;
+    bit empty [16];
+    base = random_below(801) - 400;
+    for (int s = 0; s < 16; s++) empty[s] = (empty_segments >= 16);
+    for (int e = 0; e < empty_segments; e++) empty[random_below(16)] = 1'b1;
+    for (int s = 0; s < segment_count; s++) begin
+      level = base + random_below(spread);
+      for (int i = 0; i < 256; i++) begin
+        column = 256 * s + i;
+        if (empty[s]) level = hit_level + random_below(400);
+        stimulus.pixels[column] = clamp((2 * level + ref_offset[column] + 9) / 16 + random_below(2), 1, 4000);
+      end
+    end
+    stimulus.pack();
     return store_words();
   endfunction
 
@@ -1952,10 +2035,111 @@ module lacebark_cce_tb;
     wait_done("sync_errors timeout of 0");
     check_counters("sync_errors timeout of 0");
     note($sformatf("sync_errors: with FRAME_TIMEOUT 0 a frame with no further code window closes %0d cycles after its start code", cycles));
+
+    // shielded rows in several orders, each one after an image row being a sync error
+    apply_settings(frame_settings(), 1'b1);
+    clear_counters();
+    void'(send_row(CODE_START_SHIELDED, 0));
+    for (int r = 0; r < 3; r++) void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_IMAGE, 2));
+    void'(send_row(CODE_IMAGE, 2));
+    void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_IMAGE, 2));
+    send_end();
+    void'(send_row(CODE_START_SHIELDED, 0));
+    void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_IMAGE, 2));
+    void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_IMAGE, 2));
+    send_end();
+    window = new_window(CODE_START_IMAGE, scene_row(2));
+    window.gap = 150;
+    void'(send_window(window));
+    void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_IMAGE, 2));
+    void'(send_row(CODE_SHIELDED, 0));
+    send_end();
+    send_frame(4, 0, 0);
+    void'(send_row(CODE_START_SHIELDED, 0));
+    window = new_window(CODE_SHIELDED, scene_row(0));
+    window.spoil[random_below(16)] = 1'b1;
+    void'(send_window(window));
+    void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_SHIELDED, 0));
+    void'(send_row(CODE_IMAGE, 2));
+    send_end();
+    wait_done("sync_errors shielded rows");
+    check_counters("sync_errors shielded rows");
+    if (ref_sync_count != 6) report_error($sformatf("testbench: the shielded-row frames should give six sync errors, not %0d", ref_sync_count));
+    note("sync_errors: up to four shielded rows open a frame; each shielded row after an image row is dropped as a sync error");
   endtask
 
   task automatic test_pixels();
+    settings_t s;
+    int spreads [4];
+    int empties [8];
+    int limits [4];
+    int shielded_shifts [4];
+    int image_shifts [4];
+    int fewest;
     run_case("pixels");
+
+    // medians of segment means that differ in their low bits only
+    spreads = '{4, 8, 16, 64};
+    empties = '{0, 0, 1, 0, 0, 8, 0, 16};
+    s = frame_settings();
+    s.hit_threshold = 2000;
+    apply_settings(s, 1'b1);
+    clear_counters();
+    void'(send_row(CODE_START_SHIELDED, 0));
+    for (int r = 0; r < 32; r++) begin
+      settle();
+      void'(send_window(new_window(CODE_IMAGE, banded_row(spreads[r % 4], empties[r % 8], 2400))));
+    end
+    send_end();
+    wait_done("pixels medians");
+    check_counters("pixels medians");
+    note($sformatf("pixels: 32 rows whose segment means lie a few LSBs apart, %0d of them empty", ref_empty_count));
+
+    // offset steps within four of CLIP_LIMIT either way, on every lane and for both weights
+    for (int image = 0; image < 2; image++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        steps_inside[image][lane] = 0;
+        steps_outside[image][lane] = 0;
+      end
+    end
+    limits = '{11, 499, 131, 677};
+    shielded_shifts = '{2, 0, 3, 1};
+    image_shifts = '{5, 6, 7, 4};
+    foreach (limits[i]) begin
+      s = normal_settings();
+      s.hit_threshold = 32767;
+      s.clip_limit = limits[i];
+      s.shielded_shift = shielded_shifts[i];
+      s.image_shift = image_shifts[i];
+      apply_settings(s, 1'b1);
+      for (int r = 0; r < 5; r++) begin
+        settle();
+        void'(send_window(new_window((r == 0) ? CODE_START_SHIELDED : (r == 1) ? CODE_SHIELDED : CODE_IMAGE,
+                                     clip_row(r >= 2, (r < 2) ? s.shielded_shift : s.image_shift, s.clip_limit))));
+      end
+      send_end();
+      wait_done($sformatf("pixels CLIP_LIMIT %0d", limits[i]));
+    end
+    apply_settings(s, 1'b0);
+    check_table(48, "pixels: OFFSET table after the clipped frames");
+    check_counters("pixels clipped frames");
+    fewest = 1 << 30;
+    for (int image = 0; image < 2; image++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (steps_inside[image][lane] < fewest) fewest = steps_inside[image][lane];
+        if (steps_outside[image][lane] < fewest) fewest = steps_outside[image][lane];
+      end
+    end
+    if (fewest < 20) report_error($sformatf("testbench: a lane had only %0d steps on one side of CLIP_LIMIT in one row type", fewest));
+    note($sformatf("pixels: steps within four of CLIP_LIMIT 11, 499, 131 and 677, at least %0d on each side for every lane and both weights; rows and offsets exact",
+                   fewest));
   endtask
 
   task automatic test_apb();
@@ -2446,6 +2630,7 @@ module lacebark_cce_tb;
   endtask
 
   task automatic test_ppm();
+    window_t window;
     rx_period = 0.9999;
     run_case("workload");
     note("ppm: workload case exact at rx_clk +100 ppm");
@@ -2458,6 +2643,19 @@ module lacebark_cce_tb;
     wait_done("ppm -100 ppm");
     check_counters("ppm -100 ppm");
     note("ppm: two frames exact at rx_clk -100 ppm with random stalls of up to 16 cycles a row");
+
+    // At -100 ppm a gap in the FIFO stream reaches a given word of a row only every few frames, so a
+    // slower rx_clk, with its own period in each row, brings gaps to many word positions in one frame.
+    void'(send_row(CODE_START_SHIELDED, 0));
+    for (int r = 0; r < 16; r++) begin
+      window = new_window(CODE_IMAGE, scene_row(2));
+      window.period = 1.05 + 0.0213 * r;
+      void'(send_window(window));
+    end
+    send_end();
+    wait_done("ppm gaps");
+    check_counters("ppm gaps");
+    note("ppm: 16 rows exact with rx_clk 5% to 37% slow, which leaves gaps in the FIFO stream at many word positions");
   endtask
 
   // main
@@ -2469,6 +2667,8 @@ module lacebark_cce_tb;
              test_name, rows_seen_total, beats_seen_total, rows_dropped_total, optional_rows_lost, stall_cycles);
     $display("SUMMARY test %s: %0d APB transfers, %0d with PSLVERR, %0d wait cycles, %0d resets, %0d APB cycles in reset",
              test_name, apb_transfers, apb_slverr_seen, apb_wait_cycles, resets_applied, apb_reset_cycles);
+    $display("SUMMARY test %s: %0d STATUS reads, %0d of them while a row was surely in the block",
+             test_name, idle_reads, idle_reads_judged);
     if (!log.done) begin
       log.done = 1'b1;
       if (log.errors == 0) $display("BENCH PASS");
@@ -2609,7 +2809,7 @@ module lacebark_cce_tb;
       "overrun": watchdog_ns = 60.0e3;
       "skew": watchdog_ns = 60.0e3;
       "sync_errors": watchdog_ns = 70.0e3;
-      "pixels": watchdog_ns = 40.0e3;
+      "pixels": watchdog_ns = 100.0e3;
       "apb": watchdog_ns = 100.0e3;
       "reset_rx": watchdog_ns = 60.0e3;
       "reset_core": watchdog_ns = 70.0e3;
