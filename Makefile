@@ -4,10 +4,10 @@ SIGNOFF_CONFIG := signoff/lacebark_cce.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model bench mutants early picture clean
+.PHONY: test ci model bench mutants early check-chains picture clean
 
 # What CI runs on every landing
-test ci: model bench mutants place check-floorplan early
+test ci: model bench mutants place check-floorplan check-chains early
 
 # Reference model, its cases and the occupancy study
 model:
@@ -22,12 +22,62 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
+# The 16 scan chains of the placed database
+check-chains: place
+	openroad -python -exit flow/scripts/check_chains.py $(FLOW_RESULTS)/3_place.odb
+
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
+# Full sign-off: the flow to GDS and the hand-off views, the sign-off command,
+# then the project's own checks of what it does not measure. Every step runs,
+# and the target fails if any of them failed.
+OWN_OUT := build/signoff/own
+OWN_CHECKS := own-core-clock own-rx-lanes own-area own-reset-xcheck own-scan-shift
+
+.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+
+signoff: views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+own-checks: $(OWN_CHECKS)
+
+# core_clk insertion and skew at SS on the routed, extracted block
+own-core-clock: finish
+	mkdir -p $(OWN_OUT)
+	REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef REPORT_OUT=$(OWN_OUT) \
+	  openroad -no_splash -exit flow/scripts/report_core_clock.tcl
+
+# rx_clk arrival and capture slack at every capture flop, SS and FF
+own-rx-lanes: finish
+	mkdir -p $(OWN_OUT)
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$corner REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    REPORT_OUT=$(OWN_OUT) openroad -no_splash -exit flow/scripts/report_rx_lanes.tcl || exit 1; \
+	done
+
+# Utilization, aspect ratio and SLVT share
+own-area: finish
+	mkdir -p $(OWN_OUT)
+	openroad -no_splash -python -exit flow/scripts/report_area.py $(FLOW_RESULTS)/6_final.odb --out $(OWN_OUT)
+
+# Four-state reset simulation of the synthesized netlist
+own-reset-xcheck: synth
+	python3 flow/scripts/reset_xcheck.py $(FLOW_RESULTS)/1_2_yosys.v --out $(OWN_OUT)/reset_xcheck
+
+# Scan shift through every chain of the final netlist
+own-scan-shift: finish
+	python3 flow/scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --out $(OWN_OUT)/scan_shift
+
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/views
 
 # Placement picture for runs/
 picture: place

@@ -221,6 +221,8 @@ out_valid and out_ready are both 1. A row is 256 beats, in word order, the
 first with out_row_start and the last with out_row_end. While out_valid is 1
 and out_ready is 0, out_valid stays 1 and out_data, the four marks and out_row
 stay unchanged. out_valid does not depend on out_ready in the same cycle.
+While out_valid is 0, out_data, the four marks and out_row carry no meaning,
+and the sink must not act on them.
 
 With the sink always ready, a row leaves at one beat a cycle, and its first
 beat leaves at most 48 core_clk cycles after the rx_clk edge that captured the
@@ -318,7 +320,13 @@ Bit    Name             Access  Function
 =====  ===============  ======  ========================================================
 
 A FIFO overflow can only happen if rx_clk runs faster than the specification
-allows. The row that lost a word is dropped as a sync error.
+allows. The row that lost a word is dropped as a sync error. A slower rx_clk
+only leaves gaps between the words that reach the core, and a row with gaps is
+corrected and sent like any other.
+
+IDLE is not tied to a particular cycle after a row's last beat or a frame's
+end. It reads 1 only when no frame is open and no row or table access is in
+progress, so software polls it before a table access.
 
 Requests that meet
 ------------------

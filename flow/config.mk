@@ -10,8 +10,8 @@ export DESIGN_NICKNAME = lacebark_cce
 # Design
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(FLOW_DIR)/constraints/lacebark_cce.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
-
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SCAN_ENABLE_FREE = 1
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
@@ -32,22 +32,24 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep.tcl
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
 
-# Floorplan, from the generator's output in the build folder
+# Floorplan, with the outline written by floorplan.py into the build folder
 export FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
 include $(FLOORPLAN_DIR)/outline.mk
 export FLOORPLAN_PLAN = $(abspath $(FLOORPLAN_DIR)/plan.tcl)
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
-export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
 export UPDATE_REGISTERS = u_corr.s4_* u_corr.s5_*
-export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_grid.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/capture_flops.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/capture_flops.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_grid.tcl
 
 # Placement
 # Routability mode inflated cells around the SRAM pins until the placer
@@ -56,7 +58,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # them over most of the core instead of packing them against the banks.
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_enable.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 
 # Repair and routing
@@ -65,7 +67,11 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Clock tree, routing and finishing, kept apart so that a change there does
+# not start the flow again from synthesis
+include $(FLOW_DIR)/config_route.mk
+
 # Runs
+# Placement is deterministic, and the router takes this seed.
 export NUM_CORES ?= 4
 export OR_SEED = 1
-export SKIP_REPORT_METRICS ?= 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline, macro places and keep-outs of lacebark_cce, written for the flow's hooks."""
+"""Outline, SRAM places and offset-update areas of lacebark_cce, written for the flow's hooks."""
 
 import argparse
 import math
@@ -11,10 +11,10 @@ from pathlib import Path
 UTILIZATION = 0.53
 ASPECT = 1.6
 
-# Placed standard-cell area (logic, scan flops, taps, port buffers) in um2,
-# from the placed design. Synthesis gave 8,281 um2 of cells, and scan flops,
-# taps and placement buffering add about 15%.
-CELL_AREA = 9490.0
+# Placed standard-cell area in um2, from the placed design. Synthesis gave
+# 8,270 um2 of cells, and scan flops, taps, port buffers and the scan-enable
+# tree add about 18%.
+CELL_AREA = 9750.0
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -31,12 +31,14 @@ ROW_BUFFER_EAST = 255.0
 BANK_CHANNEL = 29.0
 ROW_BUFFER_CHANNEL = 10.0
 
-BANKS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
 ROW_BUFFERS = ["u_rowbuf0", "u_rowbuf1", "u_rowbuf2"]
 
 
+PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+
+
 def macro_size(name):
-    lef = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "lef" / f"{name}.lef"
+    lef = PLATFORM_DIR / "lef" / f"{name}.lef"
     found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text())
     if not found:
         sys.exit(f"floorplan.py: no SIZE in {lef}")
@@ -102,12 +104,6 @@ def plan(cell_area):
     for index, name in enumerate(ROW_BUFFERS):
         macros[name] = (on_grid_x(first_x + index * (row_w + ROW_BUFFER_CHANNEL)), row_y, "MY")
 
-    bank_channel = (west_x + bank_w, stack_y, east_x, stack_top)
-    row_channels = []
-    for left, right in zip(ROW_BUFFERS, ROW_BUFFERS[1:]):
-        x, y, _ = macros[left]
-        row_channels.append((x + row_w, y, macros[right][0], y + row_h))
-
     # Offset-update areas above and below the bank stacks, over the bank block's width
     update_areas = [
         (west_x, stack_top, east_x + bank_w, core[3]),
@@ -117,18 +113,14 @@ def plan(cell_area):
     return {
         "die": (0.0, 0.0, width, height),
         "core": core,
-        "scale": scale,
-        "sensor_strip_east": west_x,
         "macros": macros,
         "macro_area": macro_area,
         "cell_area": cell_area,
-        "bank_channel": bank_channel,
-        "row_channels": row_channels,
         "update_areas": update_areas,
     }
 
 
-def synthesized_area(stat_file, macro_area):
+def synthesized_area(stat_file):
     """Standard-cell area in a Yosys stat report, macros taken out."""
     text = Path(stat_file).read_text()
     chip = re.findall(r"Chip area for (?:top )?module '\\?lacebark_cce':\s*([\d.]+)", text)
@@ -137,7 +129,7 @@ def synthesized_area(stat_file, macro_area):
     macros = 0.0
     for name in ("fakeram7_64x256", "fakeram7_256x256"):
         count = re.search(rf"^\s+(\d+)\s+[\d.E+-]+\s+{name}\s*$|^\s+{name}\s+(\d+)", text, re.M)
-        lib_area = re.search(r"area\s*:\s*([\d.]+)", (Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "lib" / "NLDM" / f"{name}.lib").read_text())
+        lib_area = re.search(r"area\s*:\s*([\d.]+)", (PLATFORM_DIR / "lib" / "NLDM" / f"{name}.lib").read_text())
         if count and lib_area:
             macros += int(count.group(1) or count.group(2)) * float(lib_area.group(1))
     return float(chip[-1]) - macros
@@ -157,12 +149,7 @@ def write(result, folder):
     lines = [
         f"set plan(die) {box(die)}",
         f"set plan(core) {box(core)}",
-        f"set plan(sensor_strip_east) {result['sensor_strip_east']:.3f}",
-        f"set plan(bank_channel) {box(result['bank_channel'])}",
-        f"set plan(row_channels) {{{' '.join(box(b) for b in result['row_channels'])}}}",
         f"set plan(update_areas) {{{' '.join(box(b) for b in result['update_areas'])}}}",
-        f"set plan(utilization) {UTILIZATION}",
-        f"set plan(aspect) {ASPECT}",
     ]
     for name, (x, y, orient) in result["macros"].items():
         lines.append(f"set plan(macro,{name}) {{{x:.3f} {y:.3f} {orient}}}")
@@ -184,7 +171,7 @@ def main():
           f"cells {result['cell_area']:.0f} um2 + macros {result['macro_area']:.0f} um2 = {100 * utilization:.1f}%")
 
     if args.synth_stat:
-        area = synthesized_area(args.synth_stat, result["macro_area"])
+        area = synthesized_area(args.synth_stat)
         other = plan(area)
         print(f"synthesized cells {area:.0f} um2 would give a die of {other['die'][2]:.3f} x {other['die'][3]:.3f} um")
 

@@ -11,6 +11,7 @@ FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_OUTLINE := $(FLOW_WORK)/floorplan
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lacebark_cce/base
+FLOW_LATE_STAMPS = $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
 
 # The ORFS stages run one at a time even when this make runs with -j
 FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -20,18 +21,26 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 flow_hash = $(shell (echo $(1); sha256sum $(2) /dev/null) | sha256sum | cut -c1-16)
 
 FLOW_RTL := $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
-FLOW_YOSYS_KEY := $(call flow_hash,$(FLOW_RTL),$(FLOW_RTL) flow/config.mk)
+FLOW_YOSYS_KEY := $(call flow_hash,$(FLOW_RTL),$(FLOW_RTL) flow/config.mk flow/scripts/synth_keep.tcl)
 FLOW_SYNTH_KEY := $(call flow_hash,$(FLOW_YOSYS_KEY),flow/constraints/lacebark_cce.sdc flow/scripts/check_constraints.tcl)
 FLOW_FLOORPLAN_KEY := $(call flow_hash,$(FLOW_SYNTH_KEY),flow/floorplan.py flow/scripts/pins.tcl \
   flow/scripts/scan_flops.tcl flow/scripts/macros.tcl flow/scripts/keepouts.tcl flow/scripts/capture_flops.tcl flow/scripts/pdn.tcl \
   flow/scripts/check_grid.tcl)
-FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_FLOORPLAN_KEY),flow/scripts/scan_enable.tcl flow/scripts/check_placed.tcl)
+FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_FLOORPLAN_KEY),flow/scripts/scan_chains.tcl flow/scripts/check_placed.tcl)
+FLOW_CTS_KEY := $(call flow_hash,$(FLOW_PLACE_KEY),flow/config_route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl)
+FLOW_GRT_KEY := $(call flow_hash,$(FLOW_CTS_KEY),)
+FLOW_ROUTE_KEY := $(call flow_hash,$(FLOW_GRT_KEY),)
+FLOW_FINISH_KEY := $(call flow_hash,$(FLOW_ROUTE_KEY),flow/scripts/final_report_pre.tcl)
 
-.PHONY: synth floorplan place check-floorplan flow-outline
+.PHONY: synth floorplan place cts grt route finish check-floorplan flow-outline
 
 synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_KEY)
 place: $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY)
+cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
+grt: $(FLOW_STAMPS)/grt-$(FLOW_GRT_KEY)
+route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+finish: $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY)
 
 # Every ORFS call reads the outline, and writing it takes no time
 flow-outline:
@@ -45,20 +54,67 @@ $(FLOW_STAMPS)/yosys-$(FLOW_YOSYS_KEY): | flow-outline
 
 # A change of constraints alone reloads the netlist without running Yosys again
 $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_KEY): | $(FLOW_STAMPS)/yosys-$(FLOW_YOSYS_KEY) flow-outline
-	rm -f $(FLOW_STAMPS)/synth-* $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-*
+	rm -f $(FLOW_STAMPS)/synth-* $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-* $(FLOW_LATE_STAMPS)
 	cp flow/constraints/lacebark_cce.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth
 	touch $@
 
 $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_KEY): | $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_KEY) flow-outline
-	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-*
+	rm -f $(FLOW_STAMPS)/floorplan-* $(FLOW_STAMPS)/place-* $(FLOW_LATE_STAMPS)
 	$(FLOW_ORFS) do-floorplan
 	touch $@
 
 $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY): | $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_KEY) flow-outline
-	rm -f $(FLOW_STAMPS)/place-*
+	rm -f $(FLOW_STAMPS)/place-* $(FLOW_LATE_STAMPS)
 	$(FLOW_ORFS) do-place
+	touch $@
+
+$(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY): | $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY) flow-outline
+	rm -f $(FLOW_LATE_STAMPS)
+	$(FLOW_ORFS) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/grt-$(FLOW_GRT_KEY): | $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY) flow-outline
+	rm -f $(FLOW_STAMPS)/grt-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	$(FLOW_ORFS) do-grt
+	touch $@
+
+$(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): | $(FLOW_STAMPS)/grt-$(FLOW_GRT_KEY) flow-outline
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/finish-*
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Fill, the final report, the final netlist and the GDS
+$(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): | $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY) flow-outline
+	rm -f $(FLOW_STAMPS)/finish-*
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
 	touch $@
 
 check-floorplan: place
 	openroad -python -exit flow/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
+
+# Hand-off views: GDS, netlist, SPEF and SDC of the routed block, a LEF
+# abstract and a timing model for each corner, each corner in a session of its
+# own. The SRAMs have only a typical view, which every corner reads.
+FLOW_VIEWS := build/views
+flow_libs = $$($(FLOW_ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: views
+views: finish
+	mkdir -p $(FLOW_VIEWS)
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs="$(call flow_libs,SLOW_LIB_FILES)" ;; \
+	    fast) libs="$(call flow_libs,FAST_LIB_FILES)" ;; \
+	    typical) libs="$(call flow_libs,TC_NLDM_LIB_FILES) $(call flow_libs,ADDITIONAL_LIBS)" ;; \
+	  esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(FLOW_VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEW_SDC=flow/constraints/lacebark_cce.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    openroad -no_splash -exit flow/scripts/views.tcl > $(FLOW_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/lacebark_cce.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/lacebark_cce.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/lacebark_cce.spef
+	cp flow/constraints/lacebark_cce.sdc $(FLOW_VIEWS)/lacebark_cce.sdc

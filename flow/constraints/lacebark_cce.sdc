@@ -50,8 +50,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set resets [required get_ports {rx_rst_n core_rst_n apb_rst_n}]
 set scan_enable [required get_ports scan_en]
 if {$mode eq "func"} {
-  # Functional mode runs with the scan enable low, as the specification requires.
-  set_case_analysis 0 $scan_enable
+  # Functional mode runs with the scan enable low. The flow leaves it free
+  # (FLOW_SCAN_ENABLE_FREE), so that repair also sees the shift paths through
+  # each scan flop's SI and fixes their hold.
+  if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)] || !$::env(FLOW_SCAN_ENABLE_FREE)} {
+    set_case_analysis 0 $scan_enable
+    set case_scan_enable 1
+  }
 } else {
   # Shift holds every reset inactive, because the chains pass through the synchronizers too.
   set_case_analysis 1 $resets
@@ -60,7 +65,11 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written without the driving cell, which
+# would otherwise be counted into every arc of the model.
+if {![info exists ::env(FLOW_NO_DRIVING_CELL)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation
@@ -170,3 +179,11 @@ set_false_path -hold -from $apb_registers -to $core_registers
 set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $apb_registers
 # Asynchronous crossing, no hold relation between the clocks.
 set_false_path -hold -from $core_registers -to $apb_registers
+
+if {$mode eq "func" && ![info exists case_scan_enable]} {
+  # The flow leaves the scan enable free, timed on core_clk. Its paths into
+  # the SE pins of the rx_clk and apb_clk chains would then be timed as
+  # crossings at 1 GHz. The enable is static in func, held at 0 by sign-off,
+  # and these paths are timed at 10 ns in the shift mode.
+  set_false_path -from $scan_enable -to [concat $rx_registers $apb_registers]
+}

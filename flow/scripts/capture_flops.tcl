@@ -3,8 +3,8 @@
 # Every rx_data pin goes straight into its capture flop, which is found from
 # the pin's net. The flop is placed at the west edge in the row nearest the
 # pin, just east of the end cap, so the twelve flops of a lane form a cluster
-# that the rx_clk tree reaches with little skew. Placement regions are not
-# used here because the global placer diverges on regions this small.
+# that the rx_clk tree reaches with little skew. Fixed places are used
+# because the global placer diverged on placement regions of this size.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,7 +60,7 @@ for {set bit 0} {$bit < 192} {incr bit} {
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set width [[$flop getMaster] getWidth]
 
-  # Nearest row first; a row whose west end is taken passes to the next one
+  # Nearest row first, or the next nearest where its west end is taken
   set ranked [lsort -integer -index 0 [lmap row $rows {
     list [expr {abs(([lindex $row 0] + [lindex $row 1]) / 2 - $pin_y)}] $row
   }]]

@@ -1,0 +1,13 @@
+# Clock tree, routing and finishing settings of lacebark_cce
+
+# Clock tree
+# Port budgets follow the tree, so timing is repaired in the post-tree hook
+# once the SDC has been read again with the tree's arrivals.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl
