@@ -8,6 +8,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# Repair after the tree and at global route
+# Most failing endpoints fail by the tree's skew (runs/cts-1.rst), which
+# repair cannot remove, and repairing all of them took over half an hour a
+# stage. This pass repairs the worst tenth.
+export TNS_END_PERCENT = 10
+
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl

@@ -88,6 +88,7 @@ module cce_column_correction (
   logic              s4_table;
   logic [15:0][17:0] s4_dithered;
   logic [15:0][3:0]  s4_shift;
+  logic [1:0][15:0]  s4_clip_limit;
   logic [255:0]      s4_offset;
 
   logic              s5_update;
@@ -486,32 +487,35 @@ module cce_column_correction (
     for (int j = 0; j < 16; j++) begin
       s4_shift[j] <= s3_shift[j / 8];
     end
+    s4_clip_limit <= {2{clip_limit}};
     s4_offset <= s3_offset;
   end
 
   // The frame settings are read up to four cycles after s0 and change only at a frame-start code, which
   // trails the previous frame's last word by more than that, so no copy is kept per row.
 
-  // Shift and clip. The low side compares against ~limit, which is -limit - 1, to keep the negation's carry
+  // Shift and clip. The limit is sampled with each word into stage 4, one copy for each half of the lanes
+  // like the shift. The low side compares against ~limit, which is -limit - 1, to keep the negation's carry
   // chain off the compare.
-  logic [16:0]       limit_high;
-  logic [16:0]       limit_below;
-  logic [15:0]       limit_low;
   logic [15:0][15:0] clipped;
 
-  assign limit_high = {1'b0, clip_limit};
-  assign limit_below = ~limit_high;
-  assign limit_low = ~clip_limit + 16'd1;
-
   for (genvar j = 0; j < 16; j++) begin : g_clip
+    logic [15:0] limit;
+    logic [16:0] limit_high;
+    logic [16:0] limit_below;
+    logic [15:0] limit_low;
     logic [16:0] step;
     logic        over;
     logic        under;
 
+    assign limit = s4_clip_limit[j / 8];
+    assign limit_high = {1'b0, limit};
+    assign limit_below = ~limit_high;
+    assign limit_low = ~limit + 16'd1;
     assign step = 17'($signed(s4_dithered[j]) >>> s4_shift[j]);
     assign over = $signed(step) > $signed(limit_high);
     assign under = $signed(step) <= $signed(limit_below);
-    assign clipped[j] = over ? clip_limit : under ? limit_low : step[15:0];
+    assign clipped[j] = over ? limit : under ? limit_low : step[15:0];
   end
 
   // Stage 5, clipped step

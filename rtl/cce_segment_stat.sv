@@ -149,18 +149,37 @@ module cce_segment_stat #(
   end
 
   // Hits of a row go to HIT_COUNT only once its last word has arrived, so a
-  // row cut short by an abort adds none.
+  // row cut short by an abort adds none. Each word's count is registered
+  // first, which keeps the row sum off the wires from column correction.
+  logic [4:0]  word_hits;
+  logic        word_hits_valid;
+  logic        word_hits_first;
+  logic        word_hits_last;
   logic [12:0] row_hits;
 
   always_ff @(posedge clk) begin
-    if (word_in) begin
-      row_hits <= (c_first ? 13'd0 : row_hits) + {8'd0, hits_in};
+    if (!rst_n) begin
+      word_hits_valid <= 1'b0;
+    end else begin
+      word_hits_valid <= word_in;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_in & c_last) begin
-      hit_count <= row_hits + {8'd0, hits_in};
+    word_hits <= hits_in;
+    word_hits_first <= c_first;
+    word_hits_last <= c_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_hits_valid) begin
+      row_hits <= (word_hits_first ? 13'd0 : row_hits) + {8'd0, word_hits};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_hits_valid & word_hits_last) begin
+      hit_count <= row_hits + {8'd0, word_hits};
     end
   end
 
@@ -168,7 +187,7 @@ module cce_segment_stat #(
     if (!rst_n) begin
       hit_count_valid <= 1'b0;
     end else begin
-      hit_count_valid <= word_in & c_last;
+      hit_count_valid <= word_hits_valid & word_hits_last;
     end
   end
 

@@ -40,10 +40,11 @@ foreach name $::sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# Shift-mode hold on the scan hops is not repaired in this pass. With the
-# present tree's skew, repair put a hold buffer on nearly every hop (13,446
-# endpoints), so the enable is held at its functional value from here on.
-set_case_analysis 0 [get_ports scan_en]
+# Hold on the scan hops is not repaired in this pass. With the present
+# tree's skew, repair put a hold buffer on nearly every QN to SI hop (13,446
+# endpoints, runs/cts-1.rst). This exception lives only in the flow's copy of
+# the constraints; sign-off still times every SI pin.
+set_false_path -hold -to [get_pins */SI]
 estimate_parasitics -placement
 
 repair_timing_helper
