@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/lacebark_cce.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model bench mutants early check-chains picture clean
+.PHONY: test ci model bench mutants early check-chains picture picture-routed clean
 
 # What CI runs on every landing
 test ci: model bench mutants place check-floorplan check-chains early
@@ -79,8 +79,13 @@ own-scan-shift: finish
 clean:
 	rm -rf build/flow build/signoff build/views
 
-# Placement picture for runs/
+# Layout pictures for runs/
 picture: place
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=build/flow/placed.def openroad -no_splash -exit flow/scripts/picture.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=build/flow/placed.def PICTURE_PNG=build/flow/placed.png klayout -zz -r flow/scripts/picture.py
 	cp build/flow/placed.png runs/placed.png
+
+picture-routed: finish
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_DEF=build/flow/routed.def openroad -no_splash -exit flow/scripts/picture.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LAYERS="OUTLINE M3 M4 M5 M6" PICTURE_DEF=build/flow/routed.def PICTURE_PNG=build/flow/routed.png klayout -zz -r flow/scripts/picture.py
+	cp build/flow/routed.png runs/routed.png

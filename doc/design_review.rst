@@ -41,12 +41,12 @@ plusargs (design.json).
      - Synthesis-inferred clock gates tie SE low, so register- file flops shift out of order.
      - high
      - Every clock gate is a cce_clock_gate instance with SE on scan_en. Synthesis infers none.
-     - flow check_floorplan (every ICG's SE on scan_en); scan shift simulation (first full pass)
+     - flow/scripts/check_floorplan.py and check_chains.py in CI (every ICG's and scan flop's SE on scan_en); the scan shift simulation through every chain of the final netlist (flow/scripts/scan_shift.py, make signoff)
    * - DR-6
      - core_rst_n during a stall: the output group's gate is closed, so its flops miss the reset and a stale beat leaves after it.
      - high
      - Each gate's enable includes its group's synchronous reset.
-     - bench +test=reset_core (reset during a stall); four-state reset simulation (first full pass)
+     - bench +test=reset_core (reset during a stall); the four-state reset simulation of the synthesized netlist with out_ready held low (flow/scripts/reset_xcheck.py, make signoff)
    * - DR-7
      - A frame-end code corrupted on one lane leaves the frame open for good, so IDLE never comes and every table access ends with PSLVERR.
      - medium
@@ -66,12 +66,12 @@ plusargs (design.json).
      - The 29 um bank channel comes to 75% full before tree and repair buffers.
      - medium
      - The update arithmetic moves above and below the bank stacks; the channel keeps the landing flops, select, subtract and write-back registers.
-     - flow/scripts/check_floorplan.py (bank channel fill, 43% in place-1); global-route overflow is not measured yet
+     - flow/scripts/check_floorplan.py (bank channel fill, 43% in place-1); global-route overflow of the full pass (runs/README.rst)
    * - DR-11
      - M6 and M8 are both horizontal, so most M8 straps never join M6.
      - medium
      - Narrow vertical M7 straps join them, with a V6 cut pitch that meets spacing.
-     - grid check and analyze_power_grid at placement, then signoff grid and ir
+     - grid check and analyze_power_grid at placement (2.64% on VDD, 2.29% on VSS in place-6), then signoff grid and ir
    * - R2-1
      - With 17 cycles of blanking a lost row code leaves 546 cycles between codes, so a 544-cycle timeout closes the frame and loses the rest of it.
      - high

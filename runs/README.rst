@@ -13,7 +13,19 @@ Run         Stage        WNS (ps)  TNS (ps)    Hold      Overflow    DRC    Area
 synth-16    synthesis    --        --          --        --          --     23,343        size.rst
 place-1     detailed     -100      -6,789      not run   not run     --     24,360        place-1.rst
             placement
+place-2     detailed     -98.5     -4,067      not run   not run     --     --            place-2.rst
+            placement
+place-3     detailed     -77.5     -6,094      not run   not run     --     24,672        place-2.rst
+            placement
+place-4     detailed     -82.7     -2,045      not run   not run     --     24,572        place-2.rst
+            placement
+place-5     detailed     -116.5    -2,479      not run   not run     --     24,058        place-2.rst
+            placement
+place-6     detailed     -79.9     -1,647      not run   not run     --     24,091        place-2.rst
+            placement
+cts-1       clock tree   --        --          --        --          --     --            cts-1.rst
+            (no repair)
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
-Area is cell and macro area, the macros being 14,603 um2. Hold, global-route
-overflow and DRC come with the clock tree and routing, which have not been run.
+Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
+RTL through the flow of commit 357f482 and was stopped after placement.

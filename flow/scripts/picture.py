@@ -1,4 +1,4 @@
-"""Renders a placed DEF to a small PNG with KLayout: cell outlines and macro pins."""
+"""Renders a placed or routed DEF to a small PNG with KLayout."""
 
 import os
 import pya
@@ -20,11 +20,12 @@ view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 
-# Outlines and M4, where the macro pins are
+# Outlines and M4, where the macro pins are, unless other layers are asked for
+shown = tuple(os.environ.get("PICTURE_LAYERS", "OUTLINE M4").split())
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()
-    properties.visible = properties.source.startswith("OUTLINE") or properties.source.startswith("M4")
+    properties.visible = properties.source.startswith(shown)
     view.set_layer_properties(layers, properties)
     layers.next()
 

@@ -14,37 +14,47 @@ The picture is the detailed placement of run `place-1` (see runs/README.rst).
 
 ## Status
 
-The figures below come from the runs named in the table, made on the RTL of
-commit 95d9007 and the flow committed after it. The bench figures are from the
-bench on that RTL.
+The design is not signed off. The full RTL, the bench, the constraints and the
+flow through global routing are in place; detailed routing, the GDS and the
+full sign-off run have not been reached yet. The figures below name the run that
+made them (runs/README.rst). The bench figures are from the RTL of commit
+98a6390, the placement figures from place-6 on that commit, and the clock and
+global-route figures from the same run (grt-1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixels per cycle, workload | at least 16 | 16.0 | bench `+test=workload` |
 | Row latency, last pixel west to first word east | at most 48 cycles | 34 | bench `+test=workload` |
-| Setup at SS, core_clk and rx_clk, placed | within 50 ps of the period | core_clk -100 ps (TNS -6.8 ns), rx_clk met | `place-1` |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | `mutants-1` |
-| Setup and hold at SS and FF with OCV, both modes | no negative slack | not run yet | |
-| core_clk insertion, skew | 350 ps, 80 ps | not built yet | |
-| rx_clk insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | not built yet | |
-| SLVT share of cells | at most 32% | not measured yet | |
-| Utilization, aspect | 53%, 1.6 to 1 | 54% after placement repair, 274.3 x 171.5 um | `place-1` |
-| Signals on M1 to M7, static IR per rail | M7, 3% | not routed yet | |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `mutants-1` record, rerun on commit 2ad8766 |
+| Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | `place-6` |
+| Setup and hold at SS and FF with OCV, both modes | no negative slack | not met; routed timing not reached | `grt-1` |
+| core_clk insertion, skew | 350 ps, 80 ps | 588 ps, 254 ps (after the tree) | `grt-1` |
+| rx_clk capture insertion (SS), lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | 273 ps, 0.3 ps, 26.6 ps | `grt-1` |
+| SLVT share of cells | at most 32% | 9.4% (after the tree) | `grt-1` |
+| Utilization, aspect | 53%, 1.6 to 1 | 52.6% placed, 56.0% with the tree and hold buffers; 275.6 x 172.3 um | `place-6`, `grt-1` |
+| Global-route overflow | none | 0, after 30 extra iterations | `grt-1` |
+| Static IR per rail at placement | 3% | VDD 2.64%, VSS 2.29% | `place-6` |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | not routed yet | |
 
-Closed: the specification, the reference model, the full RTL at its final size,
-the self-checking bench, the constraints of both modes and the flow through
-detailed placement on the designed floorplan, with the floorplan and scan
-targets met. The placed core_clk slack misses the trial target of -50 ps. Open: scan stitching, clock trees, routing,
-the full sign-off run and the project's own scripts for the clock, utilization and
-SLVT targets. The design is not signed off. Targets that are not met yet are listed in
-signoff/pending with their figures and causes.
+Closed: the specification, the reference model, the full RTL, the self-checking
+bench with its mutant score, the constraints of both modes, scan stitching with
+its CI check, the floorplan and scan targets, and the flow stages through global
+routing. Open, each listed in signoff/pending: the placed slack (the sort
+networks, the offset subtract and the median network lie within 40 to 150 ps
+of the period depending on placement), the core_clk tree (30 clock gates whose
+trees are not balanced against each other), the rx_clk capture insertion, the
+hold buffers that the tree's skew calls for, detailed routing, the GDS, the
+hand-off views and the full sign-off run. The project's own checks
+(`make own-checks`) are written and were each seen to fail on a bad input; they
+have run on placed and clock-tree databases only.
 
 ## Building and testing
 
 The test command is `make test` (what `.ci/run` calls). It runs the model's tests,
 the occupancy study and the case check, `signoff run --only lock,design,bench` and
-`signoff run --only mutants` on the RTL, the flow through detailed placement, the floorplan check on the placed
-database, and `signoff run --early` on it.
+`signoff run --only mutants` on the RTL, the flow through detailed placement with
+the scan chains stitched, the floorplan and chain checks on the placed database,
+and `signoff run --early` on it.
 
 | Command | What it does |
 |---|---|
@@ -54,6 +64,11 @@ database, and `signoff run --early` on it.
 | `make synth`, `make floorplan`, `make place` | the flow by stage, into build/flow |
 | `make check-floorplan` | placed database against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make check-chains` | the 16 scan chains of the placed database |
+| `make cts`, `make grt`, `make route`, `make finish` | the flow on to the GDS |
+| `make views` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty model per corner in build/views |
+| `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks |
+| `make own-checks` | core_clk insertion and skew, per-lane rx_clk arrivals and capture slack at SS and FF, utilization, aspect and SLVT share, the four-state reset simulation and the scan shift simulation |
 
 The project needs these tools as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform
