@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each run is named by the stage it reached. Figures are at SS with estimated
-parasitics after placement, from the flow's reports (reports/3_*.rpt) and
-synth_stat.txt. WNS and TNS are for core_clk, the only clock that fails; rx_clk
+Each run is named by the stage it reached. Figures are at SS, with parasitics
+estimated from placement or, for grt-1, from global routing, from the flow's
+reports and logs and synth_stat.txt. WNS and TNS are for core_clk, the only clock that fails; rx_clk
 and apb_clk meet. The SRAM paths rest on a typical-only Liberty view with a 10%
 derate, so every slack here is an estimate.
 
@@ -25,7 +25,12 @@ place-6     detailed     -79.9     -1,647      not run   not run     --     24,0
             placement
 cts-1       clock tree   --        --          --        --          --     --            cts-1.rst
             (no repair)
+grt-1       global       -66.2     -13,127     repair    0           --     --            grt-1.rst,
+            route                              running                                    own-1.rst
+cts-2       clock tree   --        --          --        --          --     --            cts-2.rst
+            (no repair)
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
-RTL through the flow of commit 357f482 and was stopped after placement.
+RTL through the flow of commit 357f482 and was stopped after placement. The
+grt-1 slack is after setup repair at global route, before its hold repair.

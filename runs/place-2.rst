@@ -16,6 +16,7 @@ place-3     shift moved to stage 4 beside the clip      -77.5     -6,094    24,6
 place-4     a shift copy per lane, kept in synthesis    -82.7     -2,045    24,572
 place-5     clip limit sampled per half of the lanes    -116.5    -2,479    24,058
 place-6     hit count registered before the row sum     -79.9     -1,647    24,091
+place-7     a bank select copy per lane (not kept)      -145.7    -9,705    24,110
 ==========  ==========================================  ========  ========  ===========
 
 place-2. The worst 103 endpoints were the offset step of column correction
@@ -48,3 +49,12 @@ column-corrected pixels of stage 2 (-79.9 ps): each bank's select flop
 and paths from scan_en into SE pins, which the flow times at 1 GHz with the
 enable free, at up to -34.5 ps. The trial target of -50 ps is not met; the
 next change is a select copy per lane, like the shift.
+
+place-7. A copy of the bank select for each lane took the subtract from -79.9
+to -65.9 ps, but this placement spread the median network and the sort groups
+(-145.7 ps at u_band.u_median_sort, -79.0 ps at the sort groups), so the run
+was worse overall and the change was not committed. The spread between
+place-4 to place-7 shows that the sort networks' two compare-exchange levels a
+stage leave no margin for placement: each of them lies within 40 to 150 ps of
+the period depending on where the placer puts the stage. One level a stage
+would add eight cycles to the 34-cycle latency, within the limit of 48.

@@ -30,9 +30,9 @@ set_wire_rc -clock -layer M5
 # rx_clk spine
 # The 192 capture flops get a tree of their own: a root buffer at the rx_clk
 # pin drives a spine along the sensor strip with one leaf buffer per lane,
-# placed among the lane's twelve flops. The tree builder then builds only the
-# listed nets below, so the spine is not buffered again, and the rest of the rx
-# domain gets its tree from the pin as before.
+# placed among the lane's twelve flops. The tree builder buffers the spine and
+# the lane nets again but keeps their shape, and the rest of the rx domain gets
+# its tree from the pin as before.
 set rx_net [[$block findBTerm rx_clk] getNet]
 set pin_box [[lindex [[$block findBTerm rx_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
@@ -79,13 +79,8 @@ for {set lane 0} {$lane < 16} {incr lane} {
   }
 }
 
-# Nets that the tree builder builds: the three clock pins and every gate's
-# output, which leaves out the spine and the lane nets
-set clock_nets [list core_clk rx_clk apb_clk]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
+# The gated trees are balanced by level against the free ones. Built one by
+# one as separate nets (-clk_nets), they came out 244 ps apart on place-6;
+# with -balance_levels over the whole tree, 148 ps (runs/cts-2.rst).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list $::env(CTS_BUF_LIST)]

@@ -10,7 +10,8 @@ pixels a cycle east to the electron-counting block. It is one flat ASAP7 block a
 
 ![Placed layout](runs/placed.png)
 
-The picture is the detailed placement of run `place-1` (see runs/README.rst).
+The picture is the detailed placement of run `place-6` (see runs/README.rst), cell
+outlines and the M4 pins, with the sensor strip on the west edge.
 
 ## Status
 
@@ -19,7 +20,9 @@ flow through global routing are in place; detailed routing, the GDS and the
 full sign-off run have not been reached yet. The figures below name the run that
 made them (runs/README.rst). The bench figures are from the RTL of commit
 98a6390, the placement figures from place-6 on that commit, and the clock and
-global-route figures from the same run (grt-1).
+global-route figures from the same run (grt-1). cts-2 tried the tree builder's
+options on the same placement; its balanced tree is in the flow since, but has
+not been through a full run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,9 +30,10 @@ global-route figures from the same run (grt-1).
 | Row latency, last pixel west to first word east | at most 48 cycles | 34 | bench `+test=workload` |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `mutants-1` record, rerun on commit 2ad8766 |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | `place-6` |
-| Setup and hold at SS and FF with OCV, both modes | no negative slack | not met; routed timing not reached | `grt-1` |
-| core_clk insertion, skew | 350 ps, 80 ps | 588 ps, 254 ps (after the tree) | `grt-1` |
-| rx_clk capture insertion (SS), lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | 273 ps, 0.3 ps, 26.6 ps | `grt-1` |
+| Setup at SS after global route | no negative slack | core_clk -66.2 ps (TNS -13.1 ns), after repair of the worst tenth | `grt-1` |
+| Setup and hold at SS and FF with OCV, both modes, routed | no negative slack | not reached | |
+| core_clk insertion, skew | 350 ps, 80 ps | 588 ps, 254 ps (after the tree); 555 ps, 148 ps with the balanced tree now in the flow | `grt-1`, `cts-2` |
+| rx_clk capture insertion (SS), lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | 273 ps, 0.3 ps, 26.6 ps; 263 ps, 0.2 ps, 13.0 ps balanced | `grt-1`, `cts-2` |
 | SLVT share of cells | at most 32% | 9.4% (after the tree) | `grt-1` |
 | Utilization, aspect | 53%, 1.6 to 1 | 52.6% placed, 56.0% with the tree and hold buffers; 275.6 x 172.3 um | `place-6`, `grt-1` |
 | Global-route overflow | none | 0, after 30 extra iterations | `grt-1` |
