@@ -4,10 +4,10 @@ SIGNOFF_CONFIG := signoff/lacebark_cce.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model bench mutants early check-chains picture picture-routed clean
+.PHONY: test ci model bench coverage mutants early check-chains picture picture-routed clean
 
 # What CI runs on every landing
-test ci: model bench mutants place check-floorplan check-chains early
+test ci: model bench coverage mutants place check-floorplan check-chains early
 
 # Reference model, its cases and the occupancy study
 model:
@@ -18,6 +18,10 @@ model:
 # The bench on the RTL, with the design rules and the lock
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Line and branch coverage of the RTL by the bench, from RTL freeze on
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants

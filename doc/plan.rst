@@ -210,11 +210,22 @@ Clock trees
 The rx_clk tree starts at the west pin and runs a spine along the sensor strip,
 with one leaf buffer per lane cluster. Insertion to the capture flops must stay
 under 200 ps at SS, with skew under 15 ps within a lane and 30 ps across lanes.
-The rest of the rx domain is balanced to the capture flops within the 50 ps
-window that sign-off allows for registers on port paths. The core_clk tree
-starts at the south pin and runs a trunk north to the centre of the die. The
-SRAM clock pins are hung on the register tree after the tree is built. The
-targets are 350 ps of insertion and 80 ps of skew.
+The spine is built by hand and joined to the pin only after the tree builder
+has given the rest of the rx domain its own tree, because the builder would
+otherwise buffer the spine again and balance it to the 2,290 other rx_clk
+registers. Only the capture flops are port registers, so the rest of the
+domain may arrive later than them. The capture flops' outputs then need hold
+margin, which repair gives them.
+
+The core_clk tree starts at the south pin, and the SRAM clock pins are hung on
+the register tree after the tree is built. The targets are 350 ps of insertion
+and 80 ps of skew. Nearly every core_clk register sits behind one of the 30
+clock gates, and the largest gate drives 1,337 registers spread over half the
+die. Before the tree is built, each gate is therefore copied once for every
+cluster of about 24 of its registers and placed at the cluster's centre. The
+copies share the gate's enable and test enable, so the function is unchanged,
+and the gates become sinks at the leaf level of one tree whose branches the
+builder can balance. The clock buffers are SLVT.
 
 Clock gates are explicit ``cce_clock_gate`` instances (an ICG cell with its
 test enable on scan_en) on the sort networks, the accumulators, the output

@@ -6,7 +6,12 @@
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The stock report after the tree comes before the post-tree hook, so it times
+# the design before repair, and it took over eight minutes a stage. Timing is
+# read from the repair logs and from sign-off instead.
+export SKIP_REPORT_METRICS = 1
+# SLVT buffers took 60 ps off the insertion of the LVT tree (runs/cts-3.rst)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # Repair after the tree and at global route
 # Most failing endpoints fail by the tree's skew (runs/cts-1.rst), which

@@ -36,16 +36,45 @@ foreach name $::sram_clock_pins {
   puts "cts_post.tcl: $name/clk on [$net getName], [expr {$nearest / 1000.0}] um from [$best getName]"
 }
 
+# rx_clk capture spine onto the pin, beside the tree builder's root
+set rx_net [[$block findBTerm rx_clk] getNet]
+[$::rx_spine_root findITerm A] connect $rx_net
+foreach net [$block getNets] {
+  if {[string match rx_spine [$net getName]] || [string match rx_lane_clock_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# Hold on the scan hops is not repaired in this pass. With the present
-# tree's skew, repair put a hold buffer on nearly every QN to SI hop (13,446
-# endpoints, runs/cts-1.rst). This exception lives only in the flow's copy of
-# the constraints; sign-off still times every SI pin.
-set_false_path -hold -to [get_pins */SI]
+# The scan enable is left free in the flow (FLOW_SCAN_ENABLE_FREE) so that
+# repair sees the shift paths, but it changes only in shift, at 10 ns, and is
+# held at 0 in func by sign-off. Timed at 1 GHz, its paths to the SE pins of
+# the 558 clock gates and the core_clk flops came out 123 ps short after the
+# gates were copied, and repair spent its passes on them. They are given the
+# shift period here, as ten core_clk cycles.
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_multicycle_path 9 -hold -from [get_ports scan_en]
+
 estimate_parasitics -placement
+
+# Hold on the scan hops
+# Most QN to SI hops meet hold by a few ps, and repair with the flow's 20 ps
+# margin put a buffer on 13,369 of them. Hops that already meet hold by 5 ps
+# are kept out of repair; the rest are repaired with the margin. The
+# exception lives only in the flow's copy of the constraints, and sign-off
+# times every SI pin.
+set met_hops {}
+foreach pin [get_pins */SI] {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "" && $slack ne "INF" && $slack >= 5} {
+    lappend met_hops $pin
+  }
+}
+puts "cts_post.tcl: [llength $met_hops] of [llength [get_pins */SI]] scan hops meet hold by 5 ps"
+set_false_path -hold -to $met_hops
 
 repair_timing_helper
 detailed_placement

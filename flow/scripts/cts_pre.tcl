@@ -6,6 +6,7 @@
 # them, which costs hold buffers at every SRAM input.
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match fakeram7_* [[$inst getMaster] getName]]} {
@@ -27,24 +28,103 @@ if {[llength $::sram_clock_pins] != 7} {
 # M5 and above (19 ohm/um), so the tree is sized for M5.
 set_wire_rc -clock -layer M5
 
-# rx_clk spine
-# The 192 capture flops get a tree of their own: a root buffer at the rx_clk
-# pin drives a spine along the sensor strip with one leaf buffer per lane,
-# placed among the lane's twelve flops. The tree builder buffers the spine and
-# the lane nets again but keeps their shape, and the rest of the rx domain gets
-# its tree from the pin as before.
+# Clock gates at the leaves
+# A gate drives up to 1,337 registers spread over half the die, so the tree
+# builder hangs a tree of four levels below it and clocks it early, and the
+# gated trees came out 148 ps apart from the free registers (runs/cts-2.rst).
+# Each gate is copied here once for every cluster of about 24 of its
+# registers and placed at the cluster's centre. The copies share the gate's
+# enable and scan enable, so the registers see the same clock as before, and
+# the copies stand at the leaf level of one tree.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink pin x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_sinks [lrange $sorted $half end] $size]]
+}
+
+set gate_master [$db findMaster ICGx2_ASAP7_75t_L]
+set gate_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated_net getITerms] {
+    if {[$pin getInst] eq $gate} {
+      continue
+    }
+    if {[[$pin getMTerm] getName] ne "CLK"} {
+      error "cts_pre.tcl: [[$pin getInst] getName] on [$gated_net getName] is not a register clock"
+    }
+    lassign [$pin getAvgXY] found x y
+    lappend sinks [list $pin $x $y]
+  }
+  set clusters [split_sinks $sinks 24]
+  $gate swapMaster $gate_master
+  set copy 0
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach sink $cluster {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    if {$copy == 0} {
+      set target $gate
+    } else {
+      set target [odb::dbInst_create $block $gate_master "[$gate getName]_$copy"]
+      foreach terminal {CLK ENA SE} {
+        [$target findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_$copy"]
+      [$target findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    $target setLocation $x $y
+    $target setPlacementStatus PLACED
+    incr copy
+    incr gate_count
+  }
+}
+puts "cts_pre.tcl: $gate_count clock gates after the copies"
+
+# rx_clk capture spine
+# The 192 capture flops get a tree of their own, built by hand and joined to
+# rx_clk only after the tree builder has run (cts_post.tcl). Left on rx_clk,
+# the builder buffered the spine again and balanced it to the other 2,290
+# rx_clk registers, which put the capture flops 263 ps behind the pin.
+# The spine has a root buffer at the pin and one leaf buffer per lane,
+# placed among the lane's twelve flops.
 set rx_net [[$block findBTerm rx_clk] getNet]
 set pin_box [[lindex [[$block findBTerm rx_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
-set db [ord::get_db]
 set capture {}
-set root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] rx_spine_root]
-$root setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-$root setPlacementStatus PLACED
-[$root findITerm A] connect $rx_net
+set ::rx_spine_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] rx_spine_root]
+$::rx_spine_root setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$::rx_spine_root setPlacementStatus PLACED
 set spine [odb::dbNet_create $block rx_spine]
-[$root findITerm Y] connect $spine
-
+[$::rx_spine_root findITerm Y] connect $spine
 # Odb keeps the netlist's escapes, as in u_sensor.g_lane\[3\].u_lane.capture\[7\]
 foreach inst [$block getInsts] {
   if {[regexp {^u_sensor\.g_lane\\?\[(\d+)\\?\]\.u_lane\.capture\\?\[} [$inst getName] -> lane]} {
@@ -79,8 +159,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
   }
 }
 
-# The gated trees are balanced by level against the free ones. Built one by
-# one as separate nets (-clk_nets), they came out 244 ps apart on place-6;
-# with -balance_levels over the whole tree, 148 ps (runs/cts-2.rst).
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list $::env(CTS_BUF_LIST)]
+# One tree for the whole clock, so that the gates' branches are balanced
+# against the free registers. Listed net by net (-clk_nets), every gated net
+# was a root of its own and the branches came out 244 ps apart (runs/cts-2.rst).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]

@@ -55,8 +55,8 @@ have run on placed and clock-tree databases only.
 ## Building and testing
 
 The test command is `make test` (what `.ci/run` calls). It runs the model's tests,
-the occupancy study and the case check, `signoff run --only lock,design,bench` and
-`signoff run --only mutants` on the RTL, the flow through detailed placement with
+the occupancy study and the case check, `signoff run --only lock,design,bench`,
+`signoff run --only coverage` and `signoff run --only mutants` on the RTL, the flow through detailed placement with
 the scan chains stitched, the floorplan and chain checks on the placed database,
 and `signoff run --early` on it.
 
@@ -64,6 +64,7 @@ and `signoff run --early` on it.
 |---|---|
 | `make model` | model tests, DR-2 occupancy study, case files against their generator |
 | `make bench` | the bench's twelve runs on the RTL through `signoff` |
+| `make coverage` | line and branch coverage of the RTL by the bench's runs |
 | `make mutants` | the bench against 50 drawn mutants of the RTL |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, into build/flow |
 | `make check-floorplan` | placed database against the floorplan and scan targets |
