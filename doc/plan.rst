@@ -208,7 +208,8 @@ Clock trees
 ~~~~~~~~~~~
 
 The rx_clk tree starts at the west pin and runs a spine along the sensor strip,
-with one leaf buffer per lane cluster. Insertion to the capture flops must stay
+with a branch buffer in the middle of each half of the strip and one leaf
+buffer per lane cluster. Insertion to the capture flops must stay
 under 200 ps at SS, with skew under 15 ps within a lane and 30 ps across lanes.
 The spine is built by hand and joined to the pin only after the tree builder
 has given the rest of the rx domain its own tree, because the builder would

@@ -52,6 +52,37 @@ reading holds comes only from the routed, extracted block. The all-lane skew
 rose from 13 to 26 ps because the spine's own root now drives the 16 lane
 buffers over the strip's full height.
 
+Follow-up variants on the same placement, all with SLVT buffers, the gate
+copies and the spine joined after the tree, read with the M5 wire:
+
+=============================================  ==============  ===========
+Variant                                        core_clk        rx all-lane
+                                               ins. / skew     skew
+=============================================  ==============  ===========
+24 registers a gate, one spine from the pin    380 / 63 ps     25.7 ps
+24 registers a gate, spine in two branches     380 / 63 ps     6.1 ps
+12 registers a gate (1,113 gates)              439 / 81 ps     6.1 ps
+48 registers a gate (279 gates)                361 / 70 ps     6.1 ps
+64 registers a gate                            390 / 116 ps    6.1 ps
+96 registers a gate                            405 / 103 ps    6.1 ps
+macro clustering of 8 gates within 30 um       383 / 96 ps     6.1 ps
+macro clustering of 4 gates within 20 um       381 / -- ps     6.1 ps
+=============================================  ==============  ===========
+
+The spine now has a branch buffer in the middle of each half of the strip, so
+the root drives two equal wires and each branch eight lanes; driven from the
+pin along the whole strip, the middle lanes came out 37 ps ahead of the end
+lanes once the tree was legalized. Fewer, larger gate groups shorten the tree
+above the gates until a group needs a third level of buffers below its gate,
+which happens past about 48 registers. With 48, the latest sinks are the SRAM
+clock pins on their leaf buffers (352 to 361 ps) while the latest register is
+at 351 ps. Through repair and global route (full-3, the placement of place-6, own checks
+with the platform's clock wire on 5_1_grt.odb) the two-branch spine gave rx
+capture insertion 152.6 ps at SS and 85.6 ps at FF, lane skew 0.3 ps and
+all-lane skew 8.6 ps, where full-2 with one spine had 37.0 ps; core_clk read
+426.7 / 104.1 ps in both. The flow keeps 24 registers a gate for now: the 48 variant was
+found after full-3 had started, and has not been through a full run.
+
 Two more changes came from the first pass of the flow through this tree
 (full-2, stopped twice in the clock-tree stage and started again):
 

@@ -40,7 +40,7 @@ foreach name $::sram_clock_pins {
 set rx_net [[$block findBTerm rx_clk] getNet]
 [$::rx_spine_root findITerm A] connect $rx_net
 foreach net [$block getNets] {
-  if {[string match rx_spine [$net getName]] || [string match rx_lane_clock_* [$net getName]]} {
+  if {[string match rx_spine* [$net getName]] || [string match rx_lane_clock_* [$net getName]]} {
     $net setSigType CLOCK
   }
 }

@@ -114,12 +114,13 @@ puts "cts_pre.tcl: $gate_count clock gates after the copies"
 # rx_clk only after the tree builder has run (cts_post.tcl). Left on rx_clk,
 # the builder buffered the spine again and balanced it to the other 2,290
 # rx_clk registers, which put the capture flops 263 ps behind the pin.
-# The spine has a root buffer at the pin and one leaf buffer per lane,
-# placed among the lane's twelve flops.
+# The spine has a root buffer at the pin, a branch buffer for each half of
+# the strip and one leaf buffer per lane, placed among the lane's twelve flops.
 set rx_net [[$block findBTerm rx_clk] getNet]
 set pin_box [[lindex [[$block findBTerm rx_clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set capture {}
+set leaves {}
 set ::rx_spine_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] rx_spine_root]
 $::rx_spine_root setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 $::rx_spine_root setPlacementStatus PLACED
@@ -146,7 +147,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
   set leaf [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] rx_lane_leaf_$lane]
   $leaf setLocation [expr {$x + [[[lindex $flops 0] getMaster] getWidth]}] [expr {$y / 12}]
   $leaf setPlacementStatus PLACED
-  [$leaf findITerm A] connect $spine
+  dict lappend leaves [expr {$lane / 8}] $leaf
   set lane_net [odb::dbNet_create $block rx_lane_clock_$lane]
   [$leaf findITerm Y] connect $lane_net
   foreach flop $flops {
@@ -156,6 +157,29 @@ for {set lane 0} {$lane < 16} {incr lane} {
     }
     $clock_pin disconnect
     $clock_pin connect $lane_net
+  }
+}
+
+# A branch buffer in the middle of each half of the strip drives that
+# half's eight leaves, and the root at the pin drives the two branches over
+# equal wires. Driven from the pin along the whole strip, the leaves came out
+# 37 ps apart between the middle and the ends.
+foreach half {0 1} name {south north} {
+  set x 0
+  set y 0
+  foreach leaf [dict get $leaves $half] {
+    lassign [$leaf getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set branch [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] rx_spine_$name]
+  $branch setLocation [expr {$x / 8}] [expr {$y / 8}]
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect $spine
+  set branch_net [odb::dbNet_create $block rx_spine_$name]
+  [$branch findITerm Y] connect $branch_net
+  foreach leaf [dict get $leaves $half] {
+    [$leaf findITerm A] connect $branch_net
   }
 }
 
