@@ -3,8 +3,8 @@ Runs
 
 Each run is named by the stage it reached. Figures are at SS, with parasitics
 estimated from placement or, for grt-1, from global routing, from the flow's
-reports and logs and synth_stat.txt. WNS and TNS are for core_clk, the only clock that fails; rx_clk
-and apb_clk meet. The SRAM paths rest on a typical-only Liberty view with a 10%
+reports and logs and synth_stat.txt. WNS and TNS are the worst over the clocks: core_clk up to place-6 and grt-1, where rx_clk
+and apb_clk meet, and rx_clk for full-2 (core_clk -17.2 ps there). The SRAM paths rest on a typical-only Liberty view with a 10%
 derate, so every slack here is an estimate.
 
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
@@ -29,8 +29,24 @@ grt-1       global       -66.2     -13,127     repair    0           --     --  
             route                              running                                    own-1.rst
 cts-2       clock tree   --        --          --        --          --     --            cts-2.rst
             (no repair)
+cts-3       clock tree   --        --          --        --          --     --            cts-3.rst
+            (no repair)
+full-1      clock tree   --        --          failed    --          --     --            full-2.rst
+                                               RSZ-0060
+full-2      global       -46.8     -424        met at    0           --     26,038        full-2.rst
+            route                              SS
+strip-1     detailed     --        --          --        --          --     --            strip-1.rst
+            placement
+            (failed)
+full-3      global       --        --          --        0           --     26,056        cts-3.rst,
+            route                                                                         full-2.rst
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
 RTL through the flow of commit 357f482 and was stopped after placement. The
 grt-1 slack is after setup repair at global route, before its hold repair.
+The full-2 slack and hold are from the global-route database timed at SS with
+parasitics estimated from placement; with the global-route parasitics its
+repair had found 1,096 failing setup endpoints before repairing the worst
+tenth. Area for full-2 and full-3 is utilization times the core area, from
+report_area.py.

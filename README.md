@@ -15,42 +15,44 @@ outlines and the M4 pins, with the sensor strip on the west edge.
 
 ## Status
 
-The design is not signed off. The full RTL, the bench, the constraints and the
-flow through global routing are in place; detailed routing, the GDS and the
-full sign-off run have not been reached yet. The figures below name the run that
-made them (runs/README.rst). The bench figures are from the RTL of commit
-98a6390, the placement figures from place-6 on that commit, and the clock and
-global-route figures from the same run (grt-1). cts-2 tried the tree builder's
-options on the same placement; its balanced tree is in the flow since, but has
-not been through a full run.
+The design is not signed off. The RTL is frozen at commit 98a6390
+(runs/rtl-freeze.rst), and the bench, the constraints of both modes, scan, the
+clock trees and the flow through global routing are in place. The first run
+of the flow towards the GDS on the frozen RTL (full-2, flow of commit b362be1)
+reached detailed routing; the GDS, the hand-off views and the full sign-off run
+have not been reached. The figures below name the run that made them
+(runs/README.rst); those after the tree rest on parasitics estimated from
+placement, and every slack that involves an SRAM rests on its typical-only
+view, so all of them are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixels per cycle, workload | at least 16 | 16.0 | bench `+test=workload` |
 | Row latency, last pixel west to first word east | at most 48 cycles | 34 | bench `+test=workload` |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `mutants-1` record, rerun on commit 2ad8766 |
-| Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | `place-6` |
-| Setup at SS after global route | no negative slack | core_clk -66.2 ps (TNS -13.1 ns), after repair of the worst tenth | `grt-1` |
+| Line and branch coverage by the bench | 90% each | 99.6% lines, 99.2% branches | `make coverage` on 98a6390 (rtl-freeze.rst) |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | mutants-2 |
+| Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | place-6 |
+| Setup at SS after the tree, repair and global route | no negative slack | core_clk -17.2 ps, rx_clk -46.8 ps, 15 endpoints (placement parasitics); 1,096 endpoints failing with global-route parasitics before repair | full-2 |
 | Setup and hold at SS and FF with OCV, both modes, routed | no negative slack | not reached | |
-| core_clk insertion, skew | 350 ps, 80 ps | 588 ps, 254 ps (after the tree); 555 ps, 148 ps with the balanced tree now in the flow | `grt-1`, `cts-2` |
-| rx_clk capture insertion (SS), lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | 273 ps, 0.3 ps, 26.6 ps; 263 ps, 0.2 ps, 13.0 ps balanced | `grt-1`, `cts-2` |
-| SLVT share of cells | at most 32% | 9.4% (after the tree) | `grt-1` |
-| Utilization, aspect | 53%, 1.6 to 1 | 52.6% placed, 56.0% with the tree and hold buffers; 275.6 x 172.3 um | `place-6`, `grt-1` |
-| Global-route overflow | none | 0, after 30 extra iterations | `grt-1` |
-| Static IR per rail at placement | 3% | VDD 2.64%, VSS 2.29% | `place-6` |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | not routed yet | |
+| core_clk insertion, skew | 350 ps, 80 ps | 426.7 ps, 104.1 ps (platform clock wire); 380 ps, 63 ps with the M5 wire the tree is sized for | full-2, cts-3 |
+| rx_clk capture insertion (SS), lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | 146.2 ps, 0.3 ps, 37.0 ps; with the two-branch spine now in the flow 152.6 ps, 0.3 ps, 8.6 ps | full-2, full-3 |
+| SLVT share of cells | at most 32% | 13.4% | full-2 |
+| Utilization, aspect | 53%, 1.6 to 1 | 52.6% placed, 56.7% after the tree and repair; 275.6 x 172.3 um | place-6, full-2 |
+| Global-route overflow | none | 0 | full-2 |
+| Static IR per rail at placement | 3% | VDD 2.64%, VSS 2.29% | place-6 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | detailed routing not finished | full-2 |
 
-Closed: the specification, the reference model, the full RTL, the self-checking
-bench with its mutant score, the constraints of both modes, scan stitching with
-its CI check, the floorplan and scan targets, and the flow stages through global
-routing. Open, each listed in signoff/pending: the placed slack (the sort
-networks, the offset subtract and the median network lie within 40 to 150 ps
-of the period depending on placement), the core_clk tree (30 clock gates whose
-trees are not balanced against each other), the rx_clk capture insertion, the
-hold buffers that the tree's skew calls for, detailed routing, the GDS, the
-hand-off views and the full sign-off run. The project's own checks
-(`make own-checks`) are written and were each seen to fail on a bad input; they
-have run on placed and clock-tree databases only.
+Closed: the specification, the reference model, the frozen RTL, the
+self-checking bench with its mutant and coverage scores (both in CI), the
+constraints of both modes, scan stitching with its CI check, the floorplan and
+scan targets, the rx_clk capture tree through global route (insertion and lane
+skew on every lane at SS and FF), and the flow stages through global routing.
+Open, each listed in signoff/pending: the placed slack of the trial netlist,
+the core_clk insertion and skew, the all-lane skew of a routed rx_clk spine,
+utilization after the tree, shift-mode hold, and the routed block with its GDS,
+views and full sign-off run. The project's own checks (`make own-checks`) are
+written and were each seen to fail on a bad input; they have run on clock-tree
+and global-route databases only.
 
 ## Building and testing
 
