@@ -40,6 +40,9 @@ strip-1     detailed     --        --          --        --          --     --  
             (failed)
 full-3      global       --        --          --        0           --     26,056        cts-3.rst,
             route                                                                         full-2.rst
+full-4      clock tree   --        --          --        --          --     26,030        cts-3.rst
+            (stopped in
+            global route)
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old

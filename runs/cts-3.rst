@@ -80,8 +80,16 @@ at 351 ps. Through repair and global route (full-3, the placement of place-6, ow
 with the platform's clock wire on 5_1_grt.odb) the two-branch spine gave rx
 capture insertion 152.6 ps at SS and 85.6 ps at FF, lane skew 0.3 ps and
 all-lane skew 8.6 ps, where full-2 with one spine had 37.0 ps; core_clk read
-426.7 / 104.1 ps in both. The flow keeps 24 registers a gate for now: the 48 variant was
-found after full-3 had started, and has not been through a full run.
+426.7 / 104.1 ps in both. The 48 variant was then taken through the clock-tree stage with repair (full-4,
+SRAM clocks one level above the leaves). Read with the M5 wire on its
+4_cts.odb it gave a lower mean arrival (326 ps against 351 ps for full-2), but
+the spread grew to 150 ps (284 to 434 ps, the latest being the FIFO's read
+side and column-correction registers), against 71.6 ps for full-2, so the
+flow keeps 24 registers a gate. full-4 was stopped in global routing.
+
+The platform's global-route settings route clock nets on M4 to M7, so the M5
+wire is the nearer of the two readings before extraction: full-2 reads
+381.2 ps of insertion and 71.6 ps of skew with it after repair.
 
 Two more changes came from the first pass of the flow through this tree
 (full-2, stopped twice in the clock-tree stage and started again):

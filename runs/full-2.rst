@@ -45,6 +45,7 @@ The own checks on the global-route database, with the platform's clock wire:
 Check                  Figure                                 Result
 =====================  =====================================  ======
 core_clock             insertion 426.7 ps, skew 104.1 ps      FAIL
+                       (381.2 ps, 71.6 ps with the M5 wire)
 rx_lanes, SS           insertion 146.2 ps, lane skew 0.3 ps,  FAIL
                        all-lane skew 37.0 ps
 rx_lanes, FF           all-lane skew 36.3 ps                  FAIL

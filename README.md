@@ -34,7 +34,7 @@ view, so all of them are estimates.
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | place-6 |
 | Setup at SS after the tree, repair and global route | no negative slack | core_clk -17.2 ps, rx_clk -46.8 ps, 15 endpoints (placement parasitics); 1,096 endpoints failing with global-route parasitics before repair | full-2 |
 | Setup and hold at SS and FF with OCV, both modes, routed | no negative slack | not reached | |
-| core_clk insertion, skew | 350 ps, 80 ps | 426.7 ps, 104.1 ps (platform clock wire); 380 ps, 63 ps with the M5 wire the tree is sized for | full-2, cts-3 |
+| core_clk insertion, skew | 350 ps, 80 ps | 381.2 ps, 71.6 ps with the M5 wire (clocks route on M4 to M7); 426.7 ps, 104.1 ps with the platform's estimate wire | full-2 |
 | rx_clk capture insertion (SS), lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | 146.2 ps, 0.3 ps, 37.0 ps; with the two-branch spine now in the flow 152.6 ps, 0.3 ps, 8.6 ps | full-2, full-3 |
 | SLVT share of cells | at most 32% | 13.4% | full-2 |
 | Utilization, aspect | 53%, 1.6 to 1 | 52.6% placed, 56.7% after the tree and repair; 275.6 x 172.3 um | place-6, full-2 |
@@ -48,7 +48,7 @@ constraints of both modes, scan stitching with its CI check, the floorplan and
 scan targets, the rx_clk capture tree through global route (insertion and lane
 skew on every lane at SS and FF), and the flow stages through global routing.
 Open, each listed in signoff/pending: the placed slack of the trial netlist,
-the core_clk insertion and skew, the all-lane skew of a routed rx_clk spine,
+the core_clk insertion, the all-lane skew of a routed rx_clk spine,
 utilization after the tree, shift-mode hold, and the routed block with its GDS,
 views and full sign-off run. The project's own checks (`make own-checks`) are
 written and were each seen to fail on a bad input; they have run on clock-tree
