@@ -66,7 +66,7 @@ plusargs (design.json).
      - The 29 um bank channel comes to 75% full before tree and repair buffers.
      - medium
      - The update arithmetic moves above and below the bank stacks; the channel keeps the landing flops, select, subtract and write-back registers.
-     - flow/scripts/check_floorplan.py (bank channel fill, 43% in place-1); global-route overflow of the full pass (runs/README.rst)
+     - flow/scripts/check_floorplan.py (bank channel fill, 43% in place-1); global-route overflow of full-2 (none, runs/full-2.rst)
    * - DR-11
      - M6 and M8 are both horizontal, so most M8 straps never join M6.
      - medium

@@ -51,6 +51,9 @@ rx_lanes, SS           insertion 146.2 ps, lane skew 0.3 ps,  FAIL
 rx_lanes, FF           all-lane skew 36.3 ps                  FAIL
 area                   utilization 56.7%, aspect 1.600,       FAIL
                        SLVT 13.4% of cells
+scan_shift             16 chains shift through, netlist       PASS
+                       written from 5_1_grt.odb with the 558
+                       gate copies (1,028 cycles, 104 s)
 =====================  =====================================  ======
 
 The all-lane skew came from driving the spine along the whole strip from one
