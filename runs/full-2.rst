@@ -29,6 +29,12 @@ capture spine joined after the tree. The clock-tree stage took 13 minutes::
    [INFO RSZ-0046] Found 5174 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 2699 hold buffers.
 
+The figure in RSZ-0032 is not the number of buffers: the database holds
+14,457 instances named hold*, all BUFx2, and the repair's own table shows the
+area growing 4.2%. Counted the same way, the tree of grt-1 (whose log read
+9,579) left 15,330, so the new tree did not reduce the hold buffers; where they
+go is in hold-1.rst.
+
 Global routing took 28 minutes and ended with no overflow (852,271 um of wire,
 M2 at 34.5%, M3 at 31.1%). Its repair found 1,096 setup endpoints failing with
 the global-route parasitics and 708 hold endpoints, and added 9 buffers, 1,134

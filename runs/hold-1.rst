@@ -1,0 +1,47 @@
+hold-1: where the hold buffers go
+=================================
+
+The hold repair's RSZ-0032 line counts repairs, not buffers. Counting the
+instances named hold* in the databases (all BUFx2) gives:
+
+==========================================  =============  ===========
+Database                                    RSZ-0032 line  hold* cells
+==========================================  =============  ===========
+grt-1, 4_cts.odb (tree of cts-1)            9,579          15,330
+full-2, 4_cts.odb (gate copies, 24 a gate)  2,699          14,457
+full-2, 5_1_grt.odb                         +7             15,417
+full-3, 4_cts.odb (two-branch spine)        1,756          14,469
+full-4, 4_cts.odb (48 a gate, SRAM clocks   69             18,050
+one level up)
+==========================================  =============  ===========
+
+Following each chain of hold buffers in full-2's 4_cts.odb to the first cell
+that is not a hold buffer, and counting the chain's buffers against every kind
+of cell it reaches:
+
+==========================================  ===========
+Chain ends at                               hold* cells
+==========================================  ===========
+a gate (then on to flops or SRAM pins)      7,873
+a scan flop's SI pin                        6,075
+an SRAM input pin                           3,049
+a flop's D pin                              525
+==========================================  ===========
+
+(A chain that fans out to several kinds counts for each.) 7,667 of the
+buffers stand in the bank channel, which the global-route database fills to
+80 to 97% in 10 um bins between y = 40 and 130 um, with the landing and
+write-back flops (1,894 cells, 37% of the channel's cell area) and the clock
+tree (9%). That is where detailed routing of full-2 spends its time.
+
+Two causes stand out, and neither has been worked on yet:
+
+- The 2,043 scan hops that missed hold by more than 5 ps took about three
+  buffers each, because the chains are stitched by location before the tree,
+  so neighbouring flops often sit under different gate copies. Stitching
+  again after the tree, in leaf order, would leave most hops within one leaf.
+- The SRAM inputs need 50 ps of hold at every corner on top of the 20 ps
+  margin, and they are clocked from a leaf of the register tree at the same
+  time as the flops that launch into them. full-4 clocked them one level
+  earlier and needed 3,600 more buffers; clocking them later than their
+  launching flops is the direction to try.
