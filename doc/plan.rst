@@ -311,6 +311,8 @@ Scan and Vt
 
 Every flop becomes a scan flop. The 16 chains are stitched by location after
 global placement and split by domain: one for apb_clk, about a quarter for
-rx_clk and the rest for core_clk. No chain ends on a synchronizer's first
+rx_clk and the rest for core_clk. After the clock tree, each chain is stitched
+again with the flops of one clock leaf kept together, so that most scan hops
+see no skew and need no hold buffer. No chain ends on a synchronizer's first
 stage. LVT is the main flavour, RVT serves the APB domain and the FIFO storage,
 and SLVT goes only to paths that need it, at most 32% of cells.

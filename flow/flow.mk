@@ -27,7 +27,8 @@ FLOW_FLOORPLAN_KEY := $(call flow_hash,$(FLOW_SYNTH_KEY),flow/floorplan.py flow/
   flow/scripts/scan_flops.tcl flow/scripts/macros.tcl flow/scripts/keepouts.tcl flow/scripts/capture_flops.tcl flow/scripts/pdn.tcl \
   flow/scripts/check_grid.tcl)
 FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_FLOORPLAN_KEY),flow/scripts/scan_chains.tcl flow/scripts/check_placed.tcl)
-FLOW_CTS_KEY := $(call flow_hash,$(FLOW_PLACE_KEY),flow/config_route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl)
+FLOW_CTS_KEY := $(call flow_hash,$(FLOW_PLACE_KEY),flow/config_route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+  flow/scripts/scan_restitch.tcl)
 FLOW_GRT_KEY := $(call flow_hash,$(FLOW_CTS_KEY),)
 FLOW_ROUTE_KEY := $(call flow_hash,$(FLOW_GRT_KEY),)
 FLOW_FINISH_KEY := $(call flow_hash,$(FLOW_ROUTE_KEY),flow/scripts/final_report_pre.tcl)

@@ -41,8 +41,7 @@ strip-1     detailed     --        --          --        --          --     --  
 full-3      global       --        --          --        0           --     26,056        cts-3.rst,
             route                                                                         full-2.rst
 full-4      clock tree   --        --          --        --          --     26,030        cts-3.rst
-            (stopped in
-            global route)
+full-5      clock tree   --        --          --        --          --     25,692        hold-1.rst
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old

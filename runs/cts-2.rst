@@ -6,14 +6,14 @@ Three ways of building the trees were compared on the placement of place-6
 clock_tree_synthesis without repair, and was read by the own clock reports
 with parasitics estimated from placement.
 
-==================================================  ===========  ========  =========  ===========
+==================================================  ===========  ========  ==========  ===========
 Tree builder's nets and options                     core_clk     core_clk  rx capture  rx all-lane
                                                     insertion    skew      insertion   skew
-==================================================  ===========  ========  =========  ===========
+==================================================  ===========  ========  ==========  ===========
 each clock net listed (-clk_nets), as in grt-1      616 ps       244 ps    --          --
 whole tree, -balance_levels                         555 ps       148 ps    263 ps      13.0 ps
 whole tree, -balance_levels, BUFx16f at the pin     681 ps       191 ps    --          --
-==================================================  ===========  ========  =========  ===========
+==================================================  ===========  ========  ==========  ===========
 
 Listed one by one, every gated net is a root of its own, and -balance_levels
 has nothing to balance (cts-1). Built as one tree, the levels below the 30

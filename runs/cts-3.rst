@@ -1,5 +1,5 @@
 cts-3: clock gates at the leaves, and the capture spine joined after the tree
-===========================================================================
+=============================================================================
 
 The first run of the flow through the balanced tree of cts-2 (full-1) stopped
 in the clock-tree stage::

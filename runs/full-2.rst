@@ -1,5 +1,5 @@
 full-1 and full-2: the flow from placement towards the GDS
-=========================================================
+==========================================================
 
 Both runs started from the placement of place-6 (commit 98a6390, whose RTL is
 the frozen one), with ``make signoff`` at 8 threads, and differ only in the

@@ -34,7 +34,7 @@ buffers stand in the bank channel, which the global-route database fills to
 write-back flops (1,894 cells, 37% of the channel's cell area) and the clock
 tree (9%). That is where detailed routing of full-2 spends its time.
 
-Two causes stand out, and neither has been worked on yet:
+Two causes stand out:
 
 - The 2,043 scan hops that missed hold by more than 5 ps took about three
   buffers each, because the chains are stitched by location before the tree,
@@ -45,3 +45,32 @@ Two causes stand out, and neither has been worked on yet:
   time as the flops that launch into them. full-4 clocked them one level
   earlier and needed 3,600 more buffers; clocking them later than their
   launching flops is the direction to try.
+
+The first was then taken up (full-5, the clock-tree
+stage alone on the placement of place-6). After the tree, before any repair,
+flow/scripts/scan_restitch.tcl stitches every chain again in leaf order: the
+flops of one leaf net are brought together in the order in which the chain
+first reached that leaf, and each chain keeps its flops, its ends and its
+falling-edge tail. Estimated at FF on the tree of cts-3 before repair, the
+scan hops failing hold fell from 1,311 to 281 and those within 10 ps of
+failing from 2,555 to 488::
+
+   scan_restitch.tcl: scan hops between leaf nets 7666 before, 1906 after
+   cts_post.tcl: 12731 of 13170 scan hops meet hold by 5 ps
+
+==========================================  ===========  ===========
+After the clock-tree stage                  full-2       full-5
+==========================================  ===========  ===========
+hold endpoints before repair                5,174        3,486
+hold* cells                                 14,457       11,049
+of them in chains to SI pins                6,075        1,298
+utilization                                 56.5%        55.9%
+core_clk insertion, skew (M5 wire)          381, 72 ps   381, 72 ps
+==========================================  ===========  ===========
+
+The scan shift simulation passes on all 16 chains of full-5's netlist. Writing
+that netlist showed that the branch buffers of the two-branch spine had the
+names of their own nets (rx_spine_north, rx_spine_south), which Verilog does
+not allow; the buffers are now named rx_spine_branch_north and
+rx_spine_branch_south. full-3's database has the same fault and was not used
+beyond global route. The SRAM inputs, the second cause, are untouched.

@@ -45,6 +45,9 @@ foreach net [$block getNets] {
   }
 }
 
+# Scan chains in leaf order
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

@@ -172,7 +172,7 @@ foreach half {0 1} name {south north} {
     incr x $lx
     incr y $ly
   }
-  set branch [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] rx_spine_$name]
+  set branch [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] rx_spine_branch_$name]
   $branch setLocation [expr {$x / 8}] [expr {$y / 8}]
   $branch setPlacementStatus PLACED
   [$branch findITerm A] connect $spine
