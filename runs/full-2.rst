@@ -75,3 +75,28 @@ pass (54 minutes), most of them on M2 and M3::
    Metal Spacing      115    743      0   2235      0    674
    Short                0   2691    112   1030     34    752
    eolKeepOut           0   6384      0   1512      0   1531
+
+The router's passes came slowly and converged slowly, and the run was stopped
+in its fourth pass, about 3 hours 15 minutes into detailed routing, as not
+converging:
+
+=====  ==========  ==========  ===================
+Pass   Time        Violations  Peak memory
+=====  ==========  ==========  ===================
+0      54 min      29,171      29.4 GB
+1      78 min      7,013       32.2 GB
+2      47 min      5,772       32.2 GB
+=====  ==========  ==========  ===================
+
+After the third pass (pass 2) the violations were still spread over M2 to M5::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing        4    138      0    649      0    183      0     54
+   Short                0    247     15    294      4    242      5     71
+   eolKeepOut           0    849      0    492      0    807      0    258
+
+The bank channel held 7,667 hold buffers and was 80 to 97% full in 10 um bins
+(hold-1.rst), so the hold buffers
+are the first thing to remove before the next detailed route; the leaf-order
+scan stitching (full-5) takes off about 3,400 of them. No routed database,
+GDS, view or sign-off run came from full-2.

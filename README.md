@@ -19,10 +19,15 @@ The design is not signed off. The RTL is frozen at commit 98a6390
 (runs/rtl-freeze.rst), and the bench, the constraints of both modes, scan, the
 clock trees and the flow through global routing are in place. The first run
 of the flow towards the GDS on the frozen RTL (full-2, flow of commit b362be1)
-reached detailed routing; the GDS, the hand-off views and the full sign-off run
-have not been reached. The figures below name the run that made them
-(runs/README.rst); those after the tree rest on parasitics estimated from
-placement, and every slack that involves an SRAM rests on its typical-only
+reached detailed routing, which was stopped after three passes as not
+converging (5,772 violations), because hold buffers fill the bank channel to
+80 to 97%. The GDS, the hand-off views and the full sign-off run have not been
+reached. Later commits take 3,400 of those buffers off by stitching the scan
+chains again in clock-leaf order (full-5, through the clock-tree stage only)
+and give the rx_clk spine two branches (full-3, through global route); the
+flow at the head has not run past the clock tree. The figures below name the
+run that made them (runs/README.rst); those after the tree rest on parasitics
+estimated from placement, and every slack that involves an SRAM rests on its typical-only
 view, so all of them are estimates.
 
 | Target | Limit | Measured | Run |
@@ -40,7 +45,7 @@ view, so all of them are estimates.
 | Utilization, aspect | 53%, 1.6 to 1 | 52.6% placed, 56.7% after the tree and repair; 275.6 x 172.3 um | place-6, full-2 |
 | Global-route overflow | none | 0 | full-2 |
 | Static IR per rail at placement | 3% | VDD 2.64%, VSS 2.29% | place-6 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | detailed routing not finished | full-2 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | detailed routing stopped, 5,772 violations after three passes | full-2 |
 
 Closed: the specification, the reference model, the frozen RTL, the
 self-checking bench with its mutant and coverage scores (both in CI), the
@@ -49,10 +54,13 @@ scan targets, the rx_clk capture tree through global route (insertion and lane
 skew on every lane at SS and FF), and the flow stages through global routing.
 Open, each listed in signoff/pending: the placed slack of the trial netlist,
 the core_clk insertion, the all-lane skew of a routed rx_clk spine,
-utilization after the tree, shift-mode hold, and the routed block with its GDS,
+utilization after the tree, shift-mode hold, the hold buffers that crowd the
+bank channel and stall detailed routing (11,049 with the head's flow, 3,214 of
+them in chains that end at SRAM inputs), and the routed block with its GDS,
 views and full sign-off run. The project's own checks (`make own-checks`) are
 written and were each seen to fail on a bad input; they have run on clock-tree
-and global-route databases only.
+and global-route databases only, and the scan shift simulation passes on the
+netlists of full-2 and full-5.
 
 ## Building and testing
 
