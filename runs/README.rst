@@ -41,7 +41,8 @@ strip-1     detailed     --        --          --        --          --     --  
 full-3      global       --        --          --        0           --     26,056        cts-3.rst,
             route                                                                         full-2.rst
 full-4      clock tree   --        --          --        --          --     26,030        cts-3.rst
-full-5      clock tree   --        --          --        --          --     25,692        hold-1.rst
+full-5      global       -48.1     -415        met at    0           --     25,774        hold-1.rst
+            route                              SS
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old

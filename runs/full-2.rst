@@ -96,7 +96,8 @@ After the third pass (pass 2) the violations were still spread over M2 to M5::
    eolKeepOut           0    849      0    492      0    807      0    258
 
 The bank channel held 7,667 hold buffers and was 80 to 97% full in 10 um bins
-(hold-1.rst), so the hold buffers
-are the first thing to remove before the next detailed route; the leaf-order
-scan stitching (full-5) takes off about 3,400 of them. No routed database,
+(hold-1.rst), the densest part of the block; the violations themselves were
+not located. The leaf-order scan stitching (full-5) takes off about 3,400 hold
+buffers, but outside the channel, so the channel's own hold buffers are the
+first thing to remove before the next detailed route. No routed database,
 GDS, view or sign-off run came from full-2.

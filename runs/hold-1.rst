@@ -32,7 +32,8 @@ a flop's D pin                              525
 buffers stand in the bank channel, which the global-route database fills to
 80 to 97% in 10 um bins between y = 40 and 130 um, with the landing and
 write-back flops (1,894 cells, 37% of the channel's cell area) and the clock
-tree (9%). That is where detailed routing of full-2 spends its time.
+tree (9%). It is the densest part of the block and the likely place of full-2's
+detailed-routing violations, which were not located.
 
 Two causes stand out:
 
@@ -74,3 +75,13 @@ names of their own nets (rx_spine_north, rx_spine_south), which Verilog does
 not allow; the buffers are now named rx_spine_branch_north and
 rx_spine_branch_south. full-3's database has the same fault and was not used
 beyond global route. The SRAM inputs, the second cause, are untouched.
+
+full-5 was then taken through global route (29 minutes, no overflow, 856,666 um
+of wire). It holds 11,758 hold* cells, and the bank channel is as full as in
+full-2: 7,021 hold buffers there (7,667 in full-2) and 95 to 97% in the fullest
+10 um bins. The buffers that leaf-order stitching saved stood outside the
+channel, so it does not relieve detailed routing there; the channel's hold
+buffers serve the banks' paths, and those are the next work. Timed at SS with
+placement parasitics, full-5's global-route database fails setup only on 9
+rx_clk FIFO entries (-48.1 ps, TNS -415 ps), core_clk meets, and hold meets at
+SS (22.4 ps); utilization 56.1%, SLVT 13.8% of cells.

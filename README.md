@@ -20,12 +20,14 @@ The design is not signed off. The RTL is frozen at commit 98a6390
 clock trees and the flow through global routing are in place. The first run
 of the flow towards the GDS on the frozen RTL (full-2, flow of commit b362be1)
 reached detailed routing, which was stopped after three passes as not
-converging (5,772 violations), because hold buffers fill the bank channel to
-80 to 97%. The GDS, the hand-off views and the full sign-off run have not been
-reached. Later commits take 3,400 of those buffers off by stitching the scan
-chains again in clock-leaf order (full-5, through the clock-tree stage only)
-and give the rx_clk spine two branches (full-3, through global route); the
-flow at the head has not run past the clock tree. The figures below name the
+converging (5,772 violations). The densest region, and the likely cause, is
+the bank channel, which hold buffers fill to 80 to 97% (the violations were
+not located). The GDS, the hand-off views and the full sign-off run have not been
+reached. Later commits stitch the scan chains again in clock-leaf order, which
+takes about 3,400 hold buffers off outside the channel but leaves the channel
+as full (full-5, through global route), and give the rx_clk spine two branches
+(full-3, through global route); the flow at the head has not run past global
+route, and its spine naming fix has not run at all. The figures below name the
 run that made them (runs/README.rst); those after the tree rest on parasitics
 estimated from placement, and every slack that involves an SRAM rests on its typical-only
 view, so all of them are estimates.
@@ -55,8 +57,8 @@ skew on every lane at SS and FF), and the flow stages through global routing.
 Open, each listed in signoff/pending: the placed slack of the trial netlist,
 the core_clk insertion, the all-lane skew of a routed rx_clk spine,
 utilization after the tree, shift-mode hold, the hold buffers that crowd the
-bank channel and stall detailed routing (11,049 with the head's flow, 3,214 of
-them in chains that end at SRAM inputs), and the routed block with its GDS,
+bank channel and stall detailed routing (7,021 of the
+11,758 in full-5 stand in the channel), and the routed block with its GDS,
 views and full sign-off run. The project's own checks (`make own-checks`) are
 written and were each seen to fail on a bad input; they have run on clock-tree
 and global-route databases only, and the scan shift simulation passes on the
