@@ -81,7 +81,10 @@ of wire). It holds 11,758 hold* cells, and the bank channel is as full as in
 full-2: 7,021 hold buffers there (7,667 in full-2) and 95 to 97% in the fullest
 10 um bins. The buffers that leaf-order stitching saved stood outside the
 channel, so it does not relieve detailed routing there; the channel's hold
-buffers serve the banks' paths, and those are the next work. Timed at SS with
+buffers serve the banks' paths, and those are the next work. Walking forward
+from each of the channel's 7,021 buffers to the first cells that are not hold
+buffers: 2,981 reach the banks' write-data pins (wd_in), 3,807 reach gates,
+412 scan SI pins, 36 flop D pins and 30 the banks' address and control pins. Timed at SS with
 placement parasitics, full-5's global-route database fails setup only on 9
 rx_clk FIFO entries (-48.1 ps, TNS -415 ps), core_clk meets, and hold meets at
 SS (22.4 ps); utilization 56.1%, SLVT 13.8% of cells.
