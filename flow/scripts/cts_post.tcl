@@ -79,6 +79,20 @@ foreach pin [get_pins */SI] {
 puts "cts_post.tcl: [llength $met_hops] of [llength [get_pins */SI]] scan hops meet hold by 5 ps"
 set_false_path -hold -to $met_hops
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair with the platform's delay cells
+# Every SRAM input needs 50 ps of hold at every corner, and chains of BUFx2
+# filled the bank channel (7,021 hold buffers there). The platform's list
+# bars the HB delay cells with the other weak cells, so they are freed for
+# this repair only and barred again after it.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+if {![llength $delay_cells]} {
+  error "cts_post.tcl: no HB delay cell in the libraries"
+}
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
 detailed_placement
 check_placement -verbose
