@@ -31,3 +31,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ports that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are whole 32-bit words, so the byte address is not decoded; the slave takes a transfer on PSEL in its setup phase and holds PREADY low until the core answers, so PENABLE adds nothing"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.core_ack", "u_sensor.u_fifo.overflow_toggle", "u_sensor.u_fifo.read_gray", "u_sensor.u_fifo.write_gray", "u_sensor.u_fifo.read_count[3]", "u_sensor.u_fifo.write_count[3]"]
+reason = "APB request and acknowledge, the FIFO's Gray pointers and its overflow toggle; synthesis shares each pointer's top Gray bit with the binary count's top bit, which is equal"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_sync_core_rx_rst.meta", "u_sync_rx_rst.meta"]
+reason = "reset pin into a two-flop synchronizer in each domain that reacts to it"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_sync_apb_rst.meta", "u_sync_core_apb_rst.meta"]
+reason = "reset pin into a two-flop synchronizer in each domain that reacts to it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_sync_apb_core_rst.meta", "u_sync_core_rst.meta", "u_sync_rx_core_rst.meta"]
+reason = "reset pin into a two-flop synchronizer in each domain that reacts to it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor.u_fifo.storage"]
+to = ["u_sensor.u_fifo.read_entry"]
+reason = "an entry is read only once the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr"]
+to = ["u_regs.tbl_write", "u_regs.tbl_wdata", "u_regs.cmd_addr"]
+reason = "held from before the request rises until the acknowledge, and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_err", "u_regs.core_rdata"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "held from before the acknowledge rises until the request falls, and taken on the synchronized acknowledge"
