@@ -4,7 +4,7 @@ Runs
 Each run is named by the stage it reached. Figures are at SS, with parasitics
 estimated from placement or, for grt-1, from global routing, from the flow's
 reports and logs and synth_stat.txt. WNS and TNS are the worst over the clocks: core_clk up to place-6 and grt-1, where rx_clk
-and apb_clk meet, and rx_clk for full-2 (core_clk -17.2 ps there). The SRAM paths rest on a typical-only Liberty view with a 10%
+and apb_clk meet, rx_clk for full-2 (core_clk -17.2 ps there), and core_clk for full-6. The SRAM paths rest on a typical-only Liberty view with a 10%
 derate, so every slack here is an estimate.
 
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
@@ -43,6 +43,8 @@ full-3      global       --        --          --        0           --     26,0
 full-4      clock tree   --        --          --        --          --     26,030        cts-3.rst
 full-5      global       -48.1     -415        met at    0           --     25,774        hold-1.rst
             route                              SS
+full-6      routed,      -23.6     -108        -18.0     0           0      25,383        full-6.rst
+            sign-off                           at FF
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -52,4 +54,6 @@ The full-2 slack and hold are from the global-route database timed at SS with
 parasitics estimated from placement; with the global-route parasitics its
 repair had found 1,096 failing setup endpoints before repairing the worst
 tenth. Area for full-2 and full-3 is utilization times the core area, from
-report_area.py.
+report_area.py. The full-6 figures are sign-off's, on the routed and extracted
+block (SS for setup, FF for the worst hold); its DRC column counts the router's
+violations, and sign-off's DRC passed.

@@ -8,29 +8,23 @@ pixels a cycle east to the electron-counting block. It is one flat ASAP7 block a
 1.0 GHz (SS, 0.63 V, 100 C) with seven SRAMs: four 64x256 offset banks and three
 256x256 row buffers.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the detailed placement of run `place-6` (see runs/README.rst), cell
-outlines and the M4 pins, with the sensor strip on the west edge.
+The picture is the routed block of run `full-6` (see runs/README.rst), M3 to M6,
+with the sensor strip on the west edge, the four offset banks around the bank
+channel and the three row buffers east of them.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 98a6390
-(runs/rtl-freeze.rst), and the bench, the constraints of both modes, scan, the
-clock trees and the flow through global routing are in place. The first run
-of the flow towards the GDS on the frozen RTL (full-2, flow of commit b362be1)
-reached detailed routing, which was stopped after three passes as not
-converging (5,772 violations). The densest region, and the likely cause, is
-the bank channel, which hold buffers fill to 80 to 97% (the violations were
-not located). The GDS, the hand-off views and the full sign-off run have not been
-reached. Later commits stitch the scan chains again in clock-leaf order, which
-takes about 3,400 hold buffers off outside the channel but leaves the channel
-as full (full-5, through global route), and give the rx_clk spine two branches
-(full-3, through global route); the flow at the head has not run past global
-route, and its spine naming fix has not run at all. The figures below name the
-run that made them (runs/README.rst); those after the tree rest on parasitics
-estimated from placement, and every slack that involves an SRAM rests on its typical-only
-view, so all of them are estimates.
+(runs/rtl-freeze.rst). Run full-6 took the placement of place-6 (the placement
+that the flow builds at the head) through the flow of commit 6f960d9 to a
+routed block with no routing violation, a GDS and the hand-off views, and the
+full sign-off run was made on it (runs/full-6.rst). Its verdict was FAIL, with
+slack, electrical and clocks failing; everything else that it measures passed,
+DRC and LVS included. The figures below name the run that made them
+(runs/README.rst). Every slack that involves an SRAM rests on its typical-only
+view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,30 +33,36 @@ view, so all of them are estimates.
 | Line and branch coverage by the bench | 90% each | 99.6% lines, 99.2% branches | `make coverage` on 98a6390 (rtl-freeze.rst) |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | mutants-2 |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | place-6 |
-| Setup at SS after the tree, repair and global route | no negative slack | core_clk -17.2 ps, rx_clk -46.8 ps, 15 endpoints (placement parasitics); 1,096 endpoints failing with global-route parasitics before repair | full-2 |
-| Setup and hold at SS and FF with OCV, both modes, routed | no negative slack | not reached | |
-| core_clk insertion, skew | 350 ps, 80 ps | 381.2 ps, 71.6 ps with the M5 wire (clocks route on M4 to M7); 426.7 ps, 104.1 ps with the platform's estimate wire | full-2 |
-| rx_clk capture insertion (SS), lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | 146.2 ps, 0.3 ps, 37.0 ps; with the two-branch spine now in the flow 152.6 ps, 0.3 ps, 8.6 ps | full-2, full-3 |
-| SLVT share of cells | at most 32% | 13.4% | full-2 |
-| Utilization, aspect | 53%, 1.6 to 1 | 52.6% placed, 56.7% after the tree and repair; 275.6 x 172.3 um | place-6, full-2 |
-| Global-route overflow | none | 0 | full-2 |
-| Static IR per rail at placement | 3% | VDD 2.64%, VSS 2.29% | place-6 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | detailed routing stopped, 5,772 violations after three passes | full-2 |
+| Setup at SS with OCV, both modes, routed and extracted | no negative slack | core_clk -23.6 ps, 14 endpoints; rx_clk and apb_clk met | full-6, sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | -16.6 ps (SS), -18.0 ps (FF) on 2 to 6 scan-in pins | full-6, sign-off |
+| core_clk insertion, skew | 350 ps, 80 ps | 362.2 ps, 83.8 ps | full-6, own check on the extracted block |
+| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 148.5 ps, 0.4 ps, 12.4 ps; FF 81.9 ps, 0.5 ps, 10.5 ps | full-6, own check on the extracted block |
+| SLVT share of cells | at most 32% | 14.9% | full-6 |
+| Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | full-6, place-6 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation, DRC and LVS pass in sign-off, no antenna violation in the flow | full-6 |
+| Slew and port buffers | Liberty and SDC limits | 21 pins over 320 ps at SS; 12 scan ports without a buffer | full-6, sign-off |
+| Static IR per rail | 3% | 1.44% (10.1 mV) on the worse rail at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 153 mW with default activity read VDD 4.25%, VSS 3.28% | full-6, sign-off |
 
 Closed: the specification, the reference model, the frozen RTL, the
 self-checking bench with its mutant and coverage scores (both in CI), the
 constraints of both modes, scan stitching with its CI check, the floorplan and
-scan targets, the rx_clk capture tree through global route (insertion and lane
-skew on every lane at SS and FF), and the flow stages through global routing.
+scan targets, the rx_clk capture tree (insertion and skew on every lane at SS
+and FF, routed), the clock-domain crossings, and the flow from synthesis to the
+GDS through make. The hand-off views (LEF abstract and a Liberty model at each
+corner) were written for full-6 by flow/scripts/views.tcl, one corner a
+session, run by hand rather than through `make views`. In the sign-off run on full-6, placement, size, structure
+(with the listed unread inputs), design, grid, bench, macros, equivalence,
+coverage, crossings (with the configuration of commit 688d699, in a run of its
+own), parasitics, corners, LVS, power, routing, exceptions, constraints, SDC,
+gate simulation, mutants and DRC passed.
 Open, each listed in signoff/pending: the placed slack of the trial netlist,
-the core_clk insertion, the all-lane skew of a routed rx_clk spine,
-utilization after the tree, shift-mode hold, the hold buffers that crowd the
-bank channel and stall detailed routing (7,021 of the
-11,758 in full-5 stand in the channel), and the routed block with its GDS,
-views and full sign-off run. The project's own checks (`make own-checks`) are
-written and were each seen to fail on a bad input; they have run on clock-tree
-and global-route databases only, and the scan shift simulation passes on the
-netlists of full-2 and full-5.
+the core_clk insertion and skew, utilization, the last setup and hold misses,
+slew and the unbuffered scan ports, and the rx_clk port-register window and
+clock slew at TT. The stage that should fix the last misses by ECO on the
+routed database does not exist yet: two attempts failed (runs/full-6.rst). The
+project's own checks (the scripts of `make own-checks`) were each seen to fail
+on a bad input, and all of them ran on full-6, by hand on a copy of its
+results.
 
 ## Building and testing
 
