@@ -56,4 +56,6 @@ repair had found 1,096 failing setup endpoints before repairing the worst
 tenth. Area for full-2 and full-3 is utilization times the core area, from
 report_area.py. The full-6 figures are sign-off's, on the routed and extracted
 block (SS for setup, FF for the worst hold); its DRC column counts the router's
-violations, and sign-off's DRC passed.
+violations, and sign-off's DRC passed. runs/signoff.csv is written by
+``signoff run signoff/lacebark_cce.toml --record`` and holds that run's figures
+for full-6.

@@ -201,5 +201,13 @@ others                placement, size, design, grid, bench, macros,
                       mutants and goals pass
 ====================  ==================================================
 
-Structure and crossings were then configured (commit 688d699) and passed in a
-run of their own on the same database.
+Structure and crossings were then configured (commit 688d699), the open items
+were listed in signoff/pending, and the whole run was made again on the same
+copy with ``--record``, which wrote runs/signoff.csv (20 minutes)::
+
+   SIGNOFF OPEN lacebark_cce (not signed off): 24 passed; open: slack, clocks,
+   electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+   record
+
+The lock check was not applicable because the copy stood outside the
+project's checkout; CI runs it on every landing.

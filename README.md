@@ -20,9 +20,9 @@ The design is not signed off. The RTL is frozen at commit 98a6390
 (runs/rtl-freeze.rst). Run full-6 took the placement of place-6 (the placement
 that the flow builds at the head) through the flow of commit 6f960d9 to a
 routed block with no routing violation, a GDS and the hand-off views, and the
-full sign-off run was made on it (runs/full-6.rst). Its verdict was FAIL, with
-slack, electrical and clocks failing; everything else that it measures passed,
-DRC and LVS included. The figures below name the run that made them
+full sign-off run was made on it (runs/full-6.rst). Its verdict is SIGNOFF
+OPEN: slack, electrical and clocks fail and stand in signoff/pending, and the
+24 other checks that apply pass, DRC and LVS included. The figures below name the run that made them
 (runs/README.rst). Every slack that involves an SRAM rests on its typical-only
 view, so those are estimates.
 
@@ -39,9 +39,9 @@ view, so those are estimates.
 | rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 148.5 ps, 0.4 ps, 12.4 ps; FF 81.9 ps, 0.5 ps, 10.5 ps | full-6, own check on the extracted block |
 | SLVT share of cells | at most 32% | 14.9% | full-6 |
 | Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | full-6, place-6 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation, DRC and LVS pass in sign-off, no antenna violation in the flow | full-6 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-6 |
 | Slew and port buffers | Liberty and SDC limits | 21 pins over 320 ps at SS; 12 scan ports without a buffer | full-6, sign-off |
-| Static IR per rail | 3% | 1.44% (10.1 mV) on the worse rail at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 153 mW with default activity read VDD 4.25%, VSS 3.28% | full-6, sign-off |
+| Static IR per rail | 3% | 1.44% (10.1 mV) in sign-off at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 153 mW with default activity read VDD 4.25%, VSS 3.28% | full-6, sign-off |
 
 Closed: the specification, the reference model, the frozen RTL, the
 self-checking bench with its mutant and coverage scores (both in CI), the
@@ -50,16 +50,18 @@ scan targets, the rx_clk capture tree (insertion and skew on every lane at SS
 and FF, routed), the clock-domain crossings, and the flow from synthesis to the
 GDS through make. The hand-off views (LEF abstract and a Liberty model at each
 corner) were written for full-6 by flow/scripts/views.tcl, one corner a
-session, run by hand rather than through `make views`. In the sign-off run on full-6, placement, size, structure
-(with the listed unread inputs), design, grid, bench, macros, equivalence,
-coverage, crossings (with the configuration of commit 688d699, in a run of its
-own), parasitics, corners, LVS, power, routing, exceptions, constraints, SDC,
-gate simulation, mutants and DRC passed.
+session, run by hand rather than through `make views`. In the sign-off run on full-6 (configuration of commit 688d699), placement,
+size, structure (with the listed unread inputs), design, grid, bench, macros,
+equivalence, RTL match, coverage, crossings, parasitics, corners, LVS, power,
+IR, routing, exceptions, constraints, SDC, gate simulation, mutants, goals and
+DRC passed.
 Open, each listed in signoff/pending: the placed slack of the trial netlist,
 the core_clk insertion and skew, utilization, the last setup and hold misses,
 slew and the unbuffered scan ports, and the rx_clk port-register window and
 clock slew at TT. The stage that should fix the last misses by ECO on the
-routed database does not exist yet: two attempts failed (runs/full-6.rst). The
+routed database does not exist yet: two attempts failed (runs/full-6.rst). `make
+signoff` itself has not yet run end to end from a clean checkout: full-6 was
+built stage by stage with make from the placement of place-6. The
 project's own checks (the scripts of `make own-checks`) were each seen to fail
 on a bad input, and all of them ran on full-6, by hand on a copy of its
 results.
