@@ -58,6 +58,12 @@ grt-2       global       -13.6     -106        -2.3      0           --     --  
             route                              at FF
 grt-3       global       -86.0     -1,124      -11.4     0           --     --            grt-2.rst
             route                              at FF
+full-7      routed,      met       0           met       0           0      25,383        full-7.rst
+            ECO,
+            sign-off
+mend-1      netlist      --        --          --        --          --     --            mend-1.rst
+            ECO
+            (failed)
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -76,4 +82,8 @@ written by ``signoff run signoff/lacebark_cce.toml --record``: the full run on
 full-6 wrote it, and ``--only slack --record`` on eco-1 renewed the slack
 figures. The grt-2 and grt-3 figures are from the global-route databases timed
 with the sign-off constraints and global-route parasitics, one corner a
-session.
+session. The full-7 figures are sign-off's on the routed
+and extracted block after the ECO stage: setup and hold met in both modes at
+SS, TT and FF (the ECO's check sessions read +5.5 ps of setup at SS and +0.4
+ps of hold at FF); its area is utilization times the core area, as full-6's
+(55.3% both).

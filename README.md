@@ -10,29 +10,30 @@ pixels a cycle east to the electron-counting block. It is one flat ASAP7 block a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed block of run `full-6` (eco-1 changed no shape but the implant layers) (see runs/README.rst), M3 to M6,
+The picture is the routed block of run `full-6` (eco-1 changed no shape but the implant layers; full-7 was routed from the same placement and was not drawn) (see runs/README.rst), M3 to M6,
 with the sensor strip on the west edge, the four offset banks around the bank
 channel and the three row buffers east of them.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 98a6390
-(runs/rtl-freeze.rst). `make signoff` has run from a clean checkout to GDS,
-the views, a complete sign-off report and the own checks (run clean-1,
-runs/clean-1.rst): the clone was made at commit 199ebd1, built through
-detailed routing, then moved to commit 39d1e04, which adds the ECO stage and
-changes nothing that the earlier stages hash, and `make signoff` went on from
-the routed stage. Every database up to routing is bit for bit the one of
-full-6 (runs/full-6.rst), and the result after the ECO is the one of eco-1
-(runs/eco-1.rst). The ECO stage (`make eco`, flow/scripts/eco.tcl) swaps 205
-cells to another threshold-voltage flavour of the same footprint, so the
-routing stands unchanged. The verdict is SIGNOFF OPEN: 26 checks pass, DRC
-and LVS included, and slack (hold at two scan-in ports), electrical (one slew
-pin and 12 unbuffered scan ports) and clocks (clock slew at TT on two leaf
-nets) are open and stand in signoff/pending. The figures below come from that
-flow (commit 39d1e04) and name the run that made them (runs/README.rst). Every
-slack that involves an SRAM rests on its typical-only view, so those are
-estimates.
+(runs/rtl-freeze.rst). The flow at the head of main (its clock-tree hook
+dates from commit c789e4a; the later commits change records only) has been
+run from the placement of place-6 through the clock tree, routing, the ECO
+stage, the finish stage and the views, then the full sign-off run and the own
+checks (run full-7, runs/full-7.rst). The placement databases were those of
+full-6, which the clean build clean-1 repeated bit for bit, so this is what
+`make signoff` at the head builds; the whole of `make signoff` from a clean
+checkout last ran as clean-1 (runs/clean-1.rst) on the flow of commit 39d1e04.
+The verdict of full-7 is SIGNOFF OPEN: setup and hold meet in both modes at
+SS, TT and FF, the scan ports are buffered, and two checks stay open, each in
+signoff/pending: electrical (6 pins over the slew limit at SS, all on long
+nets driven from the QN of four scan flops) and clocks (4 clock pins over the
+TT slew limit, on one leaf net whose registers span 55 by 94 um). Both need
+new cells; a netlist ECO on the routed block re-routed the whole block and
+was stopped (mend-1, runs/mend-1.rst). The figures below come from full-7
+unless a row names another run (runs/README.rst). Every slack that involves an
+SRAM rests on its typical-only view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,42 +42,40 @@ estimates.
 | Line and branch coverage by the bench | 90% each | 99.6% lines, 99.2% branches | `make coverage` on 98a6390 (rtl-freeze.rst) |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | mutants-2 |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | place-6 |
-| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | met, +5.8 ps at SS (full-6 before the ECO: -23.6 ps at 14 endpoints) | eco-1 and clean-1, sign-off |
-| Hold at SS, TT and FF, both modes | no negative slack | -16.6 ps (SS), -15.3 ps (TT), -18.0 ps (FF) at scan_in[14] and scan_in[3] | eco-1, sign-off |
-| core_clk insertion, skew | 350 ps, 80 ps | 362.2 ps, 83.8 ps | eco-1, own check on the extracted block |
-| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 185.4 ps, 0.4 ps, 13.4 ps; FF 95.0 ps, 0.5 ps, 11.8 ps | eco-1, own check on the extracted block |
-| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | eco-1, sign-off |
-| SLVT share of cells | at most 32% | 15.1% | eco-1 |
-| Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | eco-1, place-6 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-6 (routing), eco-1 (sign-off) |
-| Slew and port buffers | Liberty and SDC limits | 1 pin over 320 ps at SS (323.4 ps); 12 scan ports without a buffer | eco-1, sign-off |
-| Clock slew at TT | 60 ps | 12 of 13,170 clock pins over, worst 103.8 ps | eco-1, sign-off |
+| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | met (the ECO's check session: +5.5 ps at SS; before the ECO -6.5 ps) | full-7, sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | met (the ECO's check session: +0.4 ps at FF) | full-7, sign-off |
+| core_clk insertion, skew | 350 ps, 80 ps | 362.4 ps, 77.7 ps | full-7, own check on the extracted block |
+| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 178.0 ps, 0.4 ps, 8.0 ps; FF 89.7 ps, 0.5 ps, 5.9 ps | full-7, own check on the extracted block |
+| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-7, sign-off |
+| SLVT share of cells | at most 32% | 14.9% | full-7 |
+| Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | full-7, place-6 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-7 (routing), eco-1 (sign-off DRC) |
+| Slew and port buffers | Liberty and SDC limits | 6 pins over 320 ps at SS (worst 335.2 ps); every port buffered | full-7, sign-off |
+| Clock slew at TT | 60 ps | 4 of 13,170 clock pins over, worst 98.3 ps | full-7, sign-off |
 | Static IR per rail | 3% | 1.44% (10.1 mV) in sign-off at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 153 mW with default activity read VDD 4.25%, VSS 3.28% | full-6, sign-off |
 
 Closed: the specification, the reference model, the frozen RTL, the
 self-checking bench with its mutant and coverage scores (both in CI), the
 constraints of both modes, scan stitching with its CI check, the floorplan and
 scan targets, the rx_clk capture tree (insertion and skew on every lane at SS
-and FF, routed) and its port-register window, setup in both modes, the
-clock-domain crossings, the flow from synthesis to the GDS through make with
-an ECO stage on the routed block, and the hand-off views (LEF abstract and a
-Liberty model at each corner, one corner a session, by `make views`). In the
-sign-off runs on eco-1 and clean-1, placement, size, structure (with the listed unread
-inputs), design, grid, bench, macros, equivalence, RTL match, coverage,
-crossings, parasitics, corners, LVS, power, IR, routing, exceptions,
-constraints, SDC, gate simulation, mutants, goals, lock, record (clean-1) and DRC passed.
-Open, each listed in signoff/pending: the placed slack of the trial netlist,
-the core_clk insertion and skew, utilization, hold at two scan-in ports and the
-12 unbuffered scan ports (both need a buffer at the port, so new routing), one
-pin over the slew limit, and clock slew at TT on two leaf nets. The post-tree
-hook (flow/scripts/cts_post.tcl) has since been changed for the port buffers,
-the chain heads' hold and the far leaf buffers (commit c789e4a); it has been
-run through global routing only (grt-2, runs/grt-2.rst), where no scan-in path
-missed hold and one of the two slow clock leaves was mended. So the flow at
-the head of main has not been routed, and `make signoff` at the head would
-rebuild from the clock tree on. The project's own checks (the scripts of `make
-own-checks`) were each seen to fail on a bad input, and all of them ran in
-clean-1 through `make signoff`.
+and FF, routed) and its port-register window, setup and hold in both modes at
+every corner, the buffers at every port, core_clk skew, the clock-domain
+crossings, the flow from synthesis to the GDS through make with an ECO stage
+on the routed block, and the hand-off views (LEF abstract and a Liberty model
+at each corner, one corner a session, by `make views`). In the sign-off run
+on full-7, placement, size, structure (with the listed unread inputs),
+design, grid, LVS, equivalence, crossings, macros, parasitics, corners,
+coverage, routing, power, bench, IR, exceptions, constraints and SDC passed,
+and slack failed only on the stale pending row, since removed (the remaining
+checks are listed in runs/full-7.rst). Open, each listed in signoff/pending:
+the placed slack of the trial netlist, core_clk insertion (362.4 ps against
+350), utilization (55.3% routed against 53%), 6 pins over the slew limit and
+4 clock pins over the TT clock slew limit. The last two need a buffer on four
+register nets and a second leaf buffer on one clock leaf: new cells that the
+post-routing ECO could not route (mend-1), so they belong in the post-tree
+hook and need a new route. The project's own checks (the scripts of `make
+own-checks`) were each seen to fail on a bad input, and all of them ran on
+full-7.
 
 ## Building and testing
 
