@@ -45,7 +45,9 @@ Sign-off
 
    PASS  placement, size, structure, design, grid, lvs, equiv, crossings,
          macros, parasitics, corners, coverage, routing, power, bench, ir,
-         exceptions, constrained, sdc
+         exceptions, constrained, sdc, gatesim, rtl, drc, mutants, goals, record
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 101 of the die's 504 windows; --seed draws others
    OPEN  electrical   11 of 13 items passed
          fail slew/func/SS: 6 pins over; worst _64525_/A2 0.3352 ns (at most 0.32),
               _64649_/B1 0.3349 ns (at most 0.32)
@@ -56,10 +58,14 @@ Sign-off
          fail slew/func/TT: 98.295 ps (at most 60),
               u_stat.g_group[0].g_sort.u_sort.stage_valid[2]$_SDFF_PN0_/CLK;
               4 of 13170 pins over
+   SIGNOFF FAIL lacebark_cce (not signed off): 26 passed; failed: slack; open:
+         clocks, electrical
 
 Setup and hold now meet in both modes at SS, TT and FF; the slack check
 failed only because signoff/pending still listed a slack row, which has been
-removed. The port-buffer item of electrical passes (the 12 scan ports of
+removed; the slack check run again with the row gone is below. The record
+check passed: no recorded figure moved by more than its
+tolerance from runs/signoff.csv. The port-buffer item of electrical passes (the 12 scan ports of
 eco-1 are buffered). What remains:
 
 - Slew at SS, 6 pins: four scan flops of the band unit's landing words

@@ -49,7 +49,7 @@ SRAM rests on its typical-only view, so those are estimates.
 | rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-7, sign-off |
 | SLVT share of cells | at most 32% | 14.9% | full-7 |
 | Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | full-7, place-6 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-7 (routing), eco-1 (sign-off DRC) |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-7, sign-off |
 | Slew and port buffers | Liberty and SDC limits | 6 pins over 320 ps at SS (worst 335.2 ps); every port buffered | full-7, sign-off |
 | Clock slew at TT | 60 ps | 4 of 13,170 clock pins over, worst 98.3 ps | full-7, sign-off |
 | Static IR per rail | 3% | 1.44% (10.1 mV) in sign-off at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 153 mW with default activity read VDD 4.25%, VSS 3.28% | full-6, sign-off |
@@ -65,9 +65,10 @@ on the routed block, and the hand-off views (LEF abstract and a Liberty model
 at each corner, one corner a session, by `make views`). In the sign-off run
 on full-7, placement, size, structure (with the listed unread inputs),
 design, grid, LVS, equivalence, crossings, macros, parasitics, corners,
-coverage, routing, power, bench, IR, exceptions, constraints and SDC passed,
-and slack failed only on the stale pending row, since removed (the remaining
-checks are listed in runs/full-7.rst). Open, each listed in signoff/pending:
+coverage, routing, power, bench, IR, exceptions, constraints, SDC, gate
+simulation, RTL match, DRC (on the windows that it samples), mutants, goals
+and record passed (26 checks), and slack failed only on the stale pending
+row, since removed (runs/full-7.rst). Open, each listed in signoff/pending:
 the placed slack of the trial netlist, core_clk insertion (362.4 ps against
 350), utilization (55.3% routed against 53%), 6 pins over the slew limit and
 4 clock pins over the TT clock slew limit. The last two need a buffer on four
