@@ -63,7 +63,12 @@ Sign-off
 
 Setup and hold now meet in both modes at SS, TT and FF; the slack check
 failed only because signoff/pending still listed a slack row, which has been
-removed; the slack check run again with the row gone is below. The record
+removed. Run again on the same databases with the row gone
+(``signoff run signoff/lacebark_cce.toml --only slack``)::
+
+   PASS  slack        36 of 36 items passed, 236 s
+
+With it, 27 checks pass and clocks and electrical stay open. The record
 check passed: no recorded figure moved by more than its
 tolerance from runs/signoff.csv. The port-buffer item of electrical passes (the 12 scan ports of
 eco-1 are buffered). What remains:

@@ -22,10 +22,13 @@ dates from commit c789e4a; the later commits change records only) has been
 run from the placement of place-6 through the clock tree, routing, the ECO
 stage, the finish stage and the views, then the full sign-off run and the own
 checks (run full-7, runs/full-7.rst). The placement databases were those of
-full-6, which the clean build clean-1 repeated bit for bit, so this is what
-`make signoff` at the head builds; the whole of `make signoff` from a clean
+full-6, which the clean build clean-1 repeated bit for bit; the ECO, finish
+and views stages of full-7 ran at 4 threads, not the 8 that flow/flow.mk pins,
+so `make signoff` at the head has not been run as such. The whole of `make signoff` from a clean
 checkout last ran as clean-1 (runs/clean-1.rst) on the flow of commit 39d1e04.
-The verdict of full-7 is SIGNOFF OPEN: setup and hold meet in both modes at
+The verdict of full-7 is SIGNOFF FAIL on a stale pending row for slack; with
+the row removed, slack passes, so the standing is SIGNOFF OPEN: setup and
+hold meet in both modes at
 SS, TT and FF, the scan ports are buffered, and two checks stay open, each in
 signoff/pending: electrical (6 pins over the slew limit at SS, all on long
 nets driven from the QN of four scan flops) and clocks (4 clock pins over the
@@ -67,8 +70,9 @@ on full-7, placement, size, structure (with the listed unread inputs),
 design, grid, LVS, equivalence, crossings, macros, parasitics, corners,
 coverage, routing, power, bench, IR, exceptions, constraints, SDC, gate
 simulation, RTL match, DRC (on the windows that it samples), mutants, goals
-and record passed (26 checks), and slack failed only on the stale pending
-row, since removed (runs/full-7.rst). Open, each listed in signoff/pending:
+and record passed (26 checks); slack failed only on the stale pending row,
+and passed (36 of 36 items) when run again on the same databases with the row
+removed (runs/full-7.rst). Open, each listed in signoff/pending:
 the placed slack of the trial netlist, core_clk insertion (362.4 ps against
 350), utilization (55.3% routed against 53%), 6 pins over the slew limit and
 4 clock pins over the TT clock slew limit. The last two need a buffer on four
