@@ -6,10 +6,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 # Thread counts are pinned, since a stage repeats exactly only at a fixed
-# count: placement and what comes before it at 6, the clock tree, routing and
-# finishing at 8 (the counts that built full-6).
+# count: placement and what comes before it at 6, the clock tree, global
+# route, ECO and finishing at 8 (the counts that built full-6), and detailed
+# routing at 12, which is most of a build's time.
 NUM_CORES ?= 6
 LATE_CORES ?= 8
+ROUTE_CORES ?= 12
 
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
@@ -23,6 +25,7 @@ FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   WORK_HOME=$(FLOW_WORK) FLOORPLAN_DIR=$(FLOW_OUTLINE) NUM_CORES=$(NUM_CORES) \
   $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 FLOW_ORFS_LATE = $(FLOW_ORFS) NUM_CORES=$(LATE_CORES)
+FLOW_ORFS_ROUTE = $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES)
 
 flow_hash = $(shell (echo $(1); sha256sum $(2) /dev/null) | sha256sum | cut -c1-16)
 
@@ -36,7 +39,7 @@ FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_FLOORPLAN_KEY),flow/scripts/scan_chain
 FLOW_CTS_KEY := $(call flow_hash,$(FLOW_PLACE_KEY),flow/config_route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
   flow/scripts/scan_restitch.tcl)
 FLOW_GRT_KEY := $(call flow_hash,$(FLOW_CTS_KEY),)
-FLOW_ROUTE_KEY := $(call flow_hash,$(FLOW_GRT_KEY),)
+FLOW_ROUTE_KEY := $(call flow_hash,$(FLOW_GRT_KEY) $(ROUTE_CORES),)
 FLOW_ECO_KEY := $(call flow_hash,$(FLOW_ROUTE_KEY),flow/scripts/eco.tcl flow/constraints/lacebark_cce.sdc)
 FLOW_FINISH_KEY := $(call flow_hash,$(FLOW_ECO_KEY),flow/scripts/final_report_pre.tcl)
 
@@ -90,7 +93,8 @@ $(FLOW_STAMPS)/grt-$(FLOW_GRT_KEY): | $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY) flow-ou
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): | $(FLOW_STAMPS)/grt-$(FLOW_GRT_KEY) flow-outline
 	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
-	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS_ROUTE) do-5_2_route
+	$(FLOW_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Flavour-swap ECO on the routed block (flow/scripts/eco.tcl): reads

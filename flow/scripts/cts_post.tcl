@@ -36,6 +36,151 @@ foreach name $::sram_clock_pins {
   puts "cts_post.tcl: $name/clk on [$net getName], [expr {$nearest / 1000.0}] um from [$best getName]"
 }
 
+# Clock leaves
+# A leaf here is a tree buffer that drives register clocks only, besides the
+# dummy loads that the tree builder hangs on it for balance.
+proc clock_leaf_sinks {inst} {
+  if {![string match clkbuf_* [$inst getName]]} {
+    return {}
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach pin [$net getITerms] {
+    set load [$pin getInst]
+    if {$load eq $inst || [string match clkload* [$load getName]]} {
+      continue
+    }
+    if {[[$pin getMTerm] getName] ne "CLK" || ![string match SDF* [[$load getMaster] getName]]} {
+      return {}
+    }
+    lappend sinks $pin
+  }
+  return $sinks
+}
+proc pin_centre {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Registers onto a nearer sibling leaf
+# The tree builder left some registers on a leaf whose buffer stands up to
+# 100 um off while a sibling leaf (same parent net, so the same depth) stands
+# beside them. One of them saw 66 ps of clock slew at TT here against
+# sign-off's 60 (full-7). A register that is more than 20 um nearer a sibling
+# leaf's buffer than its own moves there.
+set leaves_of {}
+foreach inst [$block getInsts] {
+  if {[llength [clock_leaf_sinks $inst]]} {
+    dict lappend leaves_of [[$inst findITerm A] getNet] $inst
+  }
+}
+set moved_sinks 0
+dict for {parent leaves} $leaves_of {
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  foreach leaf $leaves {
+    foreach sink [clock_leaf_sinks $leaf] {
+      set at [[$sink getInst] getLocation]
+      set best ""
+      foreach other $leaves {
+        set length [distance $at [$other getLocation]]
+        if {$other ne $leaf && ($best eq "" || $length < $nearest)} {
+          set best $other
+          set nearest $length
+        }
+      }
+      if {$nearest + 20000 >= [distance $at [$leaf getLocation]]} {
+        continue
+      }
+      $sink disconnect
+      $sink connect [[$best findITerm Y] getNet]
+      incr moved_sinks
+    }
+  }
+}
+puts "cts_post.tcl: $moved_sinks registers moved to a nearer sibling leaf"
+
+# Wide clock leaves split in two
+# One leaf below a copy of a sort-network gate drove ten registers beside its
+# buffer and three more about 95 um away, which saw 98 ps of clock slew at TT
+# (full-7). A leaf whose registers span more than 100 um (half perimeter) is
+# split at the widest gap between them along its longer side. A copy of its
+# buffer on the same parent net takes the far group, and each buffer stands
+# at the centre of its group.
+set splits 0
+foreach inst [$block getInsts] {
+  set sinks [clock_leaf_sinks $inst]
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span_x + $span_y <= 100000} {
+    continue
+  }
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] [[$sink getInst] getName] $sink]
+  }
+  set keyed [lsort -integer -index 0 [lsort -index 1 $keyed]]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $keyed]} {incr i} {
+    set gap [expr {[lindex $keyed $i 0] - [lindex $keyed [expr {$i - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set near {}
+  set far {}
+  foreach item [lrange $keyed 0 [expr {$cut - 1}]] {
+    lappend near [lindex $item 2]
+  }
+  foreach item [lrange $keyed $cut end] {
+    lappend far [lindex $item 2]
+  }
+  incr splits
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$splits]
+  set copy_net [odb::dbNet_create $block clknet_split_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $copy_net
+  }
+  $inst setLocation {*}[pin_centre $near]
+  $copy setLocation {*}[pin_centre $far]
+  $copy setPlacementStatus PLACED
+  puts "cts_post.tcl: [[[$inst findITerm Y] getNet] getName] ([llength $sinks] registers over\
+    [expr {($span_x + $span_y) / 1000.0}] um) split at a gap of [expr {$widest / 1000.0}] um,\
+    [llength $far] to [$copy getName]"
+}
+puts "cts_post.tcl: $splits clock leaves split"
+
 # Leaf buffers to their registers
 # Below some clock-gate copies the tree builder left a leaf buffer 30 to 70 um
 # from the registers that it drives, and two such leaf nets came out at up to
@@ -145,6 +290,46 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "cts_post.tcl: $port_buffers scan ports buffered"
+
+# Long register nets get a buffer
+# The scan flops drive QN at one strength. Two landing-word registers of the
+# band unit, whose nets spanned 84 and 95 um here, reached 335 ps of slew at
+# SS once routed (full-7), against sign-off's 320, while placement estimated
+# 210 and 235. A register whose QN net spans 70 um or more (half perimeter)
+# drives it through a buffer beside its pin.
+set long_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span >= 70000} {
+    lappend long_nets [list $qn $net]
+  }
+}
+foreach item $long_nets {
+  lassign $item qn net
+  lassign [$qn getAvgXY] found x y
+  insert_buffer -net [sta_object get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name register_buffer
+  if {[llength [[$qn getNet] getITerms]] != 2} {
+    error "cts_post.tcl: no buffer on [$net getName]"
+  }
+}
+puts "cts_post.tcl: [llength $long_nets] long register nets buffered"
 
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
