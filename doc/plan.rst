@@ -228,6 +228,14 @@ copies share the gate's enable and test enable, so the function is unchanged,
 and the gates become sinks at the leaf level of one tree whose branches the
 builder can balance. The clock buffers are SLVT.
 
+The builder's leaves are then tidied before timing repair, because the clock
+slew limit at TT is 60 ps and a leaf wire of about 100 um breaks it. A
+register that stands more than 20 um nearer the buffer of a sibling leaf (one
+on the same parent net, so at the same depth) than its own moves to that
+sibling. A leaf whose registers still span more than 100 um is split at the
+widest gap between them by a copy of its buffer, and a leaf buffer more than
+20 um from the centre of its registers is moved there.
+
 Clock gates are explicit ``cce_clock_gate`` instances (an ICG cell with its
 test enable on scan_en) on the sort networks, the accumulators, the output
 group and the register file. Synthesis infers none, because its gates would tie

@@ -64,6 +64,9 @@ full-7      routed,      met       0           met       0           0      25,3
 mend-1      netlist      --        --          --        --          --     --            mend-1.rst
             ECO
             (failed)
+full-8      routed,      met       0           met       0           0      25,394        full-8.rst
+            ECO,
+            sign-off
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -86,4 +89,8 @@ session. The full-7 figures are sign-off's on the routed
 and extracted block after the ECO stage: setup and hold met in both modes at
 SS, TT and FF (the ECO's check sessions read +5.5 ps of setup at SS and +0.4
 ps of hold at FF); its area is utilization times the core area, as full-6's
-(55.3% both).
+(55.3% both). full-8 is read the same way (+5.9 ps of setup at SS and +1.9 ps
+of hold at FF in the ECO's check sessions); its area is the final report's
+cell area less fill, macros and taps included. Its first try, with the median
+split of wide clock leaves, was stopped in detailed routing and is described
+in full-8.rst.

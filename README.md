@@ -10,33 +10,29 @@ pixels a cycle east to the electron-counting block. It is one flat ASAP7 block a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed block of run `full-6` (eco-1 changed no shape but the implant layers; full-7 was routed from the same placement and was not drawn) (see runs/README.rst), M3 to M6,
+The picture is the routed block of run `full-8` (see runs/README.rst), M3 to M6,
 with the sensor strip on the west edge, the four offset banks around the bank
 channel and the three row buffers east of them.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 98a6390
-(runs/rtl-freeze.rst). The flow at the head of main (its clock-tree hook
-dates from commit c789e4a; the later commits change records only) has been
-run from the placement of place-6 through the clock tree, routing, the ECO
-stage, the finish stage and the views, then the full sign-off run and the own
-checks (run full-7, runs/full-7.rst). The placement databases were those of
-full-6, which the clean build clean-1 repeated bit for bit; the ECO, finish
-and views stages of full-7 ran at 4 threads, not the 8 that flow/flow.mk pins,
-so `make signoff` at the head has not been run as such. The whole of `make signoff` from a clean
-checkout last ran as clean-1 (runs/clean-1.rst) on the flow of commit 39d1e04.
-The verdict of full-7 is SIGNOFF FAIL on a stale pending row for slack; with
-the row removed, slack passes, so the standing is SIGNOFF OPEN: setup and
-hold meet in both modes at
-SS, TT and FF, the scan ports are buffered, and two checks stay open, each in
-signoff/pending: electrical (6 pins over the slew limit at SS, all on long
-nets driven from the QN of four scan flops) and clocks (4 clock pins over the
-TT slew limit, on one leaf net whose registers span 55 by 94 um). Both need
-new cells; a netlist ECO on the routed block re-routed the whole block and
-was stopped (mend-1, runs/mend-1.rst). The figures below come from full-7
-unless a row names another run (runs/README.rst). Every slack that involves an
-SRAM rests on its typical-only view, so those are estimates.
+The sign-off command passes: `signoff run signoff/lacebark_cce.toml` gave
+SIGNOFF PASS (29 checks) on run full-8 (runs/full-8.rst), the flow of commit
+2a44579 taken from the placement of place-6 through the clock tree, routing,
+the ECO stage, the finish stage and the views at the thread counts that
+flow/flow.mk pins, then the full sign-off run and the own checks. The design
+is still not signed off as a whole, because two of the project's own targets
+are missed: core_clk insertion (360.3 ps against 350) and utilization (55.3%
+against 53%). Both stand in signoff/pending with the placed slack of the
+trial netlist. The RTL is frozen at commit 98a6390 (runs/rtl-freeze.rst).
+
+The placement databases of full-8 are those of full-6, which the clean build
+clean-1 repeated bit for bit. The whole of `make signoff` from a clean
+checkout last ran as clean-1 (runs/clean-1.rst) on the flow of commit
+39d1e04, so the head's post-tree hook has been run from copied placement
+stamps and not from an empty checkout. The figures below come from full-8
+unless a row names another run (runs/README.rst). Every slack that involves
+an SRAM rests on its typical-only view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,42 +41,34 @@ SRAM rests on its typical-only view, so those are estimates.
 | Line and branch coverage by the bench | 90% each | 99.6% lines, 99.2% branches | `make coverage` on 98a6390 (rtl-freeze.rst) |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | mutants-2 |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | place-6 |
-| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | met (the ECO's check session: +5.5 ps at SS; before the ECO -6.5 ps) | full-7, sign-off |
-| Hold at SS, TT and FF, both modes | no negative slack | met (the ECO's check session: +0.4 ps at FF) | full-7, sign-off |
-| core_clk insertion, skew | 350 ps, 80 ps | 362.4 ps, 77.7 ps | full-7, own check on the extracted block |
-| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 178.0 ps, 0.4 ps, 8.0 ps; FF 89.7 ps, 0.5 ps, 5.9 ps | full-7, own check on the extracted block |
-| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-7, sign-off |
-| SLVT share of cells | at most 32% | 14.9% | full-7 |
-| Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | full-7, place-6 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-7, sign-off |
-| Slew and port buffers | Liberty and SDC limits | 6 pins over 320 ps at SS (worst 335.2 ps); every port buffered | full-7, sign-off |
-| Clock slew at TT | 60 ps | 4 of 13,170 clock pins over, worst 98.3 ps | full-7, sign-off |
-| Static IR per rail | 3% | 1.44% (10.1 mV) in sign-off at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 153 mW with default activity read VDD 4.25%, VSS 3.28% | full-6, sign-off |
+| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | met (+5.9 ps at SS; -18.6 ps before the ECO stage) | full-8, sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | met (+1.9 ps at FF) | full-8, sign-off |
+| core_clk insertion, skew | 350 ps, 80 ps | 360.3 ps, 77.4 ps | full-8, own check on the extracted block |
+| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 179.1 ps, 0.4 ps, 10.4 ps; FF 90.7 ps, 0.5 ps, 8.4 ps | full-8, own check on the extracted block |
+| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-8, sign-off |
+| SLVT share of cells | at most 32% | 15.0% | full-8 |
+| Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | full-8, place-6 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-8, sign-off |
+| Slew and port buffers | Liberty and SDC limits | no pin over; every port buffered | full-8, sign-off |
+| Clock slew at TT | 60 ps | 57.4 ps worst | full-8, sign-off |
+| Static IR per rail | 3% | 1.44% (10.1 mV) in sign-off at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 152 mW with default activity read VDD 3.64%, VSS 2.98% | full-8, sign-off and the flow's final report |
 
 Closed: the specification, the reference model, the frozen RTL, the
 self-checking bench with its mutant and coverage scores (both in CI), the
 constraints of both modes, scan stitching with its CI check, the floorplan and
 scan targets, the rx_clk capture tree (insertion and skew on every lane at SS
 and FF, routed) and its port-register window, setup and hold in both modes at
-every corner, the buffers at every port, core_clk skew, the clock-domain
-crossings, the flow from synthesis to the GDS through make with an ECO stage
-on the routed block, and the hand-off views (LEF abstract and a Liberty model
-at each corner, one corner a session, by `make views`). In the sign-off run
-on full-7, placement, size, structure (with the listed unread inputs),
-design, grid, LVS, equivalence, crossings, macros, parasitics, corners,
-coverage, routing, power, bench, IR, exceptions, constraints, SDC, gate
-simulation, RTL match, DRC (on the windows that it samples), mutants, goals
-and record passed (26 checks); slack failed only on the stale pending row,
-and passed (36 of 36 items) when run again on the same databases with the row
-removed (runs/full-7.rst). Open, each listed in signoff/pending:
-the placed slack of the trial netlist, core_clk insertion (362.4 ps against
-350), utilization (55.3% routed against 53%), 6 pins over the slew limit and
-4 clock pins over the TT clock slew limit. The last two need a buffer on four
-register nets and a second leaf buffer on one clock leaf: new cells that the
-post-routing ECO could not route (mend-1), so they belong in the post-tree
-hook and need a new route. The project's own checks (the scripts of `make
-own-checks`) were each seen to fail on a bad input, and all of them ran on
-full-7.
+every corner, slew and clock slew, the buffers at every port, core_clk skew,
+the clock-domain crossings, static IR drop, the flow from synthesis to the GDS
+through make with an ECO stage on the routed block, and the hand-off views
+(LEF abstract and a Liberty model at each corner, one corner a session, by
+`make views`). Every check of the sign-off run on full-8 passed. Open, each
+listed in signoff/pending: the placed slack of the trial netlist (the routed
+block meets setup), core_clk insertion (360.3 ps against 350) and
+utilization (55.3% routed against 53%). The project's own checks (the
+scripts of `make own-checks`) were each seen to fail on a bad input, and all
+of them ran on full-8: core_clock and area fail on those two targets, and
+rx_lanes, reset_xcheck and scan_shift pass.
 
 ## Building and testing
 
