@@ -82,8 +82,9 @@ the router's violations, and sign-off's DRC passed on both; clean-1 is the same
 build as eco-1, bit for bit up to its final database. eco-1 changed only
 cell flavours, so its area and routing are full-6's. runs/signoff.csv is
 written by ``signoff run signoff/lacebark_cce.toml --record``: the full run on
-full-6 wrote it, and ``--only slack --record`` on eco-1 renewed the slack
-figures. The grt-2 and grt-3 figures are from the global-route databases timed
+full-6 wrote it, ``--only slack --record`` on eco-1 renewed the slack
+figures, and a second full run on full-8 with ``--record`` (SIGNOFF PASS, 28
+checks, record not applicable while it writes) renewed them all. The grt-2 and grt-3 figures are from the global-route databases timed
 with the sign-off constraints and global-route parasitics, one corner a
 session. The full-7 figures are sign-off's on the routed
 and extracted block after the ECO stage: setup and hold met in both modes at

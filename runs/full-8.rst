@@ -103,6 +103,10 @@ Placed cells                           67,768               67,849
 Utilization                            55.28%               55.30%
 =====================================  ===================  ===================
 
+A second full run on the same databases with ``--record`` gave SIGNOFF PASS
+(28 checks; record is not applicable while it writes) and wrote these
+figures to runs/signoff.csv.
+
 The remaining misses are the project's own targets: core_clk insertion and
 utilization, in signoff/pending.
 
