@@ -75,6 +75,10 @@ different banks and each bank is idle three cycles in four. The read is issued
 from the frame-control output register and lands in a flop beside its bank.
 The bank select and the subtract take the next stage, and the hit test the one
 after. The offset update runs beside this path and is not on the latency path.
+A bank's landing flops hold its word only in the cycle after the read and are
+cleared in the next, so the bank select is an OR of the four landing words. A
+select mask at the landing outputs put a buffer tree of about 200 ps, driving
+256 gates, ahead of the subtract.
 
 The banks have no write mask, so the whole 256-bit word is written back. A gap
 in the FIFO stream can put a read on the cycle that a write-back wanted, so each
@@ -95,8 +99,10 @@ and 8 came nearer the size estimate (runs/size.rst). A corrected pixel at or
 above HIT_THRESHOLD sorts above every non-hit, because the 17-bit sort key has
 the hit bit on top and the sign bit of the value inverted below it. An 8-input
 network has 6 compare-exchange levels. One level of a 17-bit key costs about
-360 ps in LVT at SS, so two levels go in one pipeline stage and each network has
-three stages. The middle-half sum of the two groups takes two stages. The mean
+360 ps in LVT at SS. Two levels fit a cycle before placement, but after
+placement they came out 40 to 150 ps past the period, depending on where the
+placer put the stage (runs/place-2.rst). Each level is therefore a pipeline
+stage of its own, and each network has six stages. The middle-half sum of the two groups takes two stages. The mean
 of a segment is computed by a restoring divider with two quotient bits a cycle,
 which takes 9 cycles and is free again long before the next segment ends 16
 cycles later. A row's hits go to HIT_COUNT once its last word has arrived.
@@ -105,7 +111,10 @@ Row banding and output
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At a row's end the 16 segment means enter a second 16-input sort network, with
-empty segments forced to the top. The median is the mean of the two middle
+empty segments forced to the top. Its ten levels take a cycle each, like those
+of the trim-group networks. The means come only once a row, so a single set of
+registers takes them through the ten levels in turn, which saves the 2,448
+registers of a network with a stage for each level. The median is the mean of the two middle
 valid ranks. Column-corrected pixels go into the row buffer whose turn it is,
 one row a buffer. A row is read out in word order once its median is ready,
 and the median is subtracted from all 16 pixels. The first word is read ahead
@@ -132,16 +141,16 @@ Capture, code window, deskew, FIFO write (rx_clk)   4
 Pointer synchronizer at its worst phase, FIFO read  4
 Frame control register                              1
 Offset read (issued ahead), subtract, hit test      4
-Sort networks of the trim groups                    3
+Sort networks of the trim groups                    6
 Middle-half select and accumulate                   2
 Divider                                             9
-Median sort network                                 5
+Median sort network                                 10
 Median rank select and average                      2
 Subtract on the pre-read first word, output flop    1
-Planned total (limit 48)                            35
+Planned total (limit 48)                            43
 ==================================================  ======
 
-The bench's workload run measures 34 cycles (FIGURE row_latency_cycles), since
+The bench's workload run measures 42 cycles (FIGURE row_latency_cycles), since
 the synchronizer does not always take its worst phase. The first four words of
 a row are read ahead while the median is computed, because a read takes three
 cycles to reach the skid FIFO and a single pre-read word would leave a bubble.
@@ -169,7 +178,7 @@ Row buffer slack
 
 With three row buffers a row's buffer is needed again three row periods after
 its first write, 816 cycles at minimum blanking. Filling takes 256 cycles, the
-median about 30 more and the readout 256, so about 270 cycles remain for sink
+median about 40 more and the readout 256, so about 260 cycles remain for sink
 stalls. At nominal rates 16 stall cycles in every row never use that slack.
 At rx_clk +100 ppm the same stalls build a backlog of 272 - 271.97 = 0.027
 cycles a row, 111 cycles in a 4096-row frame. No buffer depth cures a rate

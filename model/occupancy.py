@@ -11,8 +11,8 @@ BLANKING = 16
 FRAME_ROWS = 4096
 BUFFERS = 3
 
-# first beat ready at the row's median, about 35 cycles after its last pixel
-MEDIAN_DELAY = 35
+# first beat ready at the row's median, about 43 cycles after its last pixel
+MEDIAN_DELAY = 43
 
 
 def simulate(shielded_rows, frame_gap, ppm, stalls, frames):

@@ -60,7 +60,6 @@ module cce_column_correction (
   logic         s2_table;
   logic         s2_abort;
   logic         s2_end;
-  logic [3:0]   s2_select;
   logic [191:0] s2_pixels;
   logic [7:0]   s2_index;
   logic         s2_first;
@@ -106,7 +105,7 @@ module cce_column_correction (
   logic [3:0][255:0] bank_rdata;
   logic [3:0][255:0] writeback_data;
   logic [3:0]        writeback_pending;
-  logic [3:0][255:0] landing_masked;
+  logic [3:0][255:0] bank_landing;
   logic [5:0]        read_address;
   logic [255:0]      new_offset;
 
@@ -209,6 +208,7 @@ module cce_column_correction (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic         landing_clock;
     logic         writeback_clock;
+    logic         landed;
     logic [255:0] landing;
     logic [255:0] data;
     logic [5:0]   address;
@@ -222,18 +222,29 @@ module cce_column_correction (
     assign writeback_pending[b] = pending;
 
     // Landing flops
+    // A word stays in its landing flops for the one cycle after its read and is
+    // cleared in the next, so the four banks join by OR with no select. A select
+    // mask at the flops' outputs put a 256-load buffer tree ahead of the subtract.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        landed <= 1'b0;
+      end else begin
+        landed <= s1_read[b];
+      end
+    end
+
     cce_clock_gate u_landing_gate (
       .clk     (clk),
-      .enable  (s1_read[b] || !rst_n),
+      .enable  (s1_read[b] || landed || !rst_n),
       .scan_en (scan_en),
       .gclk    (landing_clock)
     );
 
     always_ff @(posedge landing_clock) begin
-      landing <= bank_rdata[b];
+      landing <= s1_read[b] ? bank_rdata[b] : 256'd0;
     end
 
-    assign landing_masked[b] = landing & {256{s2_select[b]}};
+    assign bank_landing[b] = landing;
 
     // Write-back entry
     cce_clock_gate u_writeback_gate (
@@ -362,7 +373,6 @@ module cce_column_correction (
   end
 
   always_ff @(posedge stage2_clock) begin
-    s2_select <= s1_read;
     s2_pixels <= s1_pixels;
     s2_index <= s1_index;
     s2_first <= s1_first;
@@ -379,7 +389,7 @@ module cce_column_correction (
   logic [15:0]       sequence_reversed;
   logic [15:0]       dither;
 
-  assign offset_selected = landing_masked[0] | landing_masked[1] | landing_masked[2] | landing_masked[3];
+  assign offset_selected = bank_landing[0] | bank_landing[1] | bank_landing[2] | bank_landing[3];
 
   for (genvar j = 0; j < 16; j++) begin : g_subtract
     assign difference[j] = {1'b0, s2_pixels[12*j +: 12], 4'b0000} - {1'b0, offset_selected[16*j +: 16]};

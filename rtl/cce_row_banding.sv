@@ -148,7 +148,8 @@ module cce_row_banding (
   end
 
   cce_sort16 #(
-    .WIDTH (17)
+    .WIDTH   (17),
+    .STEPPED (1'b1)
   ) u_median_sort (
     .clk       (clk),
     .rst_n     (rst_n),

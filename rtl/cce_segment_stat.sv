@@ -3,8 +3,8 @@
 // forced to the top, and the middle half of its non-hit pixels adds into the
 // sum and count of the current 256-column segment. At the segment's last word
 // the divider rounds the mean, and when the row's last mean is ready all 16 are
-// presented with a one-cycle seg_valid, 14 cycles after the row's last word
-// with groups of 8 and 16 cycles after it with groups of 16.
+// presented with a one-cycle seg_valid, 17 cycles after the row's last word
+// with groups of 8 and 21 cycles after it with groups of 16.
 module cce_segment_stat #(
   parameter int TRIM_GROUP = 8
 ) (
@@ -32,7 +32,7 @@ module cce_segment_stat #(
 );
 
   localparam int GROUPS = 16 / TRIM_GROUP;
-  localparam int SORT_LATENCY = (TRIM_GROUP == 16) ? 5 : 3;
+  localparam int SORT_LATENCY = (TRIM_GROUP == 16) ? 10 : 6;
   localparam int COUNT_WIDTH = (TRIM_GROUP == 16) ? 5 : 4;
 
   // Sort keys, hit bit on top and the sign inverted for an unsigned compare

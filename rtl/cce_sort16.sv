@@ -1,9 +1,14 @@
 // Sixteen unsigned keys sorted ascending, key 0 of out_keys the lowest.
-// We use the 60-comparator network of ten levels and register it after every
-// second level, so a result leaves five cycles after its keys and a new set of
-// keys can enter every cycle. The network's clock stops while it is empty.
+// We use the 60-comparator network of ten levels, one level a cycle, so a result
+// leaves ten cycles after its keys. Two levels a cycle left no margin after
+// placement. With STEPPED = 0 every level has its own registers and a new set of
+// keys can enter every cycle. With STEPPED = 1 one set of registers takes the
+// keys through the ten levels in turn, which serves the median of a row, and
+// keys that enter before the result has left restart the sort. The clock stops
+// while the network is empty.
 module cce_sort16 #(
-  parameter int WIDTH = 17
+  parameter int WIDTH = 17,
+  parameter bit STEPPED = 1'b0
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -32,14 +37,14 @@ module cce_sort16 #(
     return result;
   endfunction
 
-  // Two levels of the network for each pipeline stage
-  function automatic logic [16*WIDTH-1:0] network_stage(
+  // One level of the network for each pipeline stage
+  function automatic logic [16*WIDTH-1:0] network_level(
     input logic [16*WIDTH-1:0] keys,
-    input int                  stage
+    input int                  level
   );
     logic [16*WIDTH-1:0] work;
     work = keys;
-    case (stage)
+    case (level)
       0: begin
         work = exchange(work, 0, 13);
         work = exchange(work, 1, 12);
@@ -49,7 +54,8 @@ module cce_sort16 #(
         work = exchange(work, 5, 6);
         work = exchange(work, 7, 11);
         work = exchange(work, 9, 10);
-
+      end
+      1: begin
         work = exchange(work, 0, 5);
         work = exchange(work, 1, 7);
         work = exchange(work, 2, 9);
@@ -59,7 +65,7 @@ module cce_sort16 #(
         work = exchange(work, 10, 15);
         work = exchange(work, 11, 12);
       end
-      1: begin
+      2: begin
         work = exchange(work, 0, 1);
         work = exchange(work, 2, 3);
         work = exchange(work, 4, 5);
@@ -68,7 +74,8 @@ module cce_sort16 #(
         work = exchange(work, 10, 11);
         work = exchange(work, 12, 13);
         work = exchange(work, 14, 15);
-
+      end
+      3: begin
         work = exchange(work, 0, 2);
         work = exchange(work, 1, 3);
         work = exchange(work, 4, 10);
@@ -78,7 +85,7 @@ module cce_sort16 #(
         work = exchange(work, 12, 14);
         work = exchange(work, 13, 15);
       end
-      2: begin
+      4: begin
         work = exchange(work, 1, 2);
         work = exchange(work, 3, 12);
         work = exchange(work, 4, 6);
@@ -86,7 +93,8 @@ module cce_sort16 #(
         work = exchange(work, 8, 10);
         work = exchange(work, 9, 11);
         work = exchange(work, 13, 14);
-
+      end
+      5: begin
         work = exchange(work, 1, 4);
         work = exchange(work, 2, 6);
         work = exchange(work, 5, 8);
@@ -94,24 +102,26 @@ module cce_sort16 #(
         work = exchange(work, 9, 13);
         work = exchange(work, 11, 14);
       end
-      3: begin
+      6: begin
         work = exchange(work, 2, 4);
         work = exchange(work, 3, 6);
         work = exchange(work, 9, 12);
         work = exchange(work, 11, 13);
-
+      end
+      7: begin
         work = exchange(work, 3, 5);
         work = exchange(work, 6, 8);
         work = exchange(work, 7, 9);
         work = exchange(work, 10, 12);
       end
-      4: begin
+      8: begin
         work = exchange(work, 3, 4);
         work = exchange(work, 5, 6);
         work = exchange(work, 7, 8);
         work = exchange(work, 9, 10);
         work = exchange(work, 11, 12);
-
+      end
+      9: begin
         work = exchange(work, 6, 7);
         work = exchange(work, 8, 9);
       end
@@ -120,7 +130,7 @@ module cce_sort16 #(
   endfunction
 
   // Network clock
-  logic [4:0] stage_valid;
+  logic [9:0] stage_valid;
   logic       network_enable;
   logic       network_clk;
 
@@ -136,25 +146,49 @@ module cce_sort16 #(
   always_ff @(posedge network_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
+    end else if (STEPPED && in_valid) begin
+      stage_valid <= 10'd1;
     end else begin
-      stage_valid <= {stage_valid[3:0], in_valid};
+      stage_valid <= {stage_valid[8:0], in_valid};
     end
   end
 
-  // Stage registers
-  logic [16*WIDTH-1:0] stage_keys [1:5];
+  assign out_valid = stage_valid[9];
 
-  always_ff @(posedge network_clk) begin
-    stage_keys[1] <= network_stage(in_keys, 0);
-  end
+  if (STEPPED) begin : g_stepped
+    // One register set, the level chosen by the position of the valid bit
+    logic [16*WIDTH-1:0] keys;
+    logic [16*WIDTH-1:0] next_keys;
 
-  for (genvar s = 1; s < 5; s++) begin : g_stage
+    always_comb begin
+      next_keys = {16*WIDTH{in_valid}} & network_level(in_keys, 0);
+      for (int s = 1; s < 10; s++) begin
+        next_keys = next_keys | ({16*WIDTH{stage_valid[s - 1] & !in_valid}} & network_level(keys, s));
+      end
+    end
+
     always_ff @(posedge network_clk) begin
-      stage_keys[s + 1] <= network_stage(stage_keys[s], s);
+      keys <= next_keys;
     end
-  end
 
-  assign out_valid = stage_valid[4];
-  assign out_keys = stage_keys[5];
+    assign out_keys = keys;
+  end else begin : g_pipelined
+    // Stage registers, one set a level
+    for (genvar s = 0; s < 10; s++) begin : g_stage
+      logic [16*WIDTH-1:0] keys;
+
+      if (s == 0) begin : g_first
+        always_ff @(posedge network_clk) begin
+          keys <= network_level(in_keys, 0);
+        end
+      end else begin : g_next
+        always_ff @(posedge network_clk) begin
+          keys <= network_level(g_stage[s - 1].keys, s);
+        end
+      end
+    end
+
+    assign out_keys = g_stage[9].keys;
+  end
 
 endmodule

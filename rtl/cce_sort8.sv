@@ -1,8 +1,8 @@
 // Eight unsigned keys sorted ascending, key 0 of out_keys the lowest.
 // We use Batcher's odd-even merge network of 19 comparators in six levels and
-// register it after every second level, so a result leaves three cycles after
-// its keys and a new set can enter every cycle. The clock stops while the
-// network is empty.
+// register it after every level, so a result leaves six cycles after its keys
+// and a new set can enter every cycle. Two levels a cycle left no margin after
+// placement. The clock stops while the network is empty.
 module cce_sort8 #(
   parameter int WIDTH = 17
 ) (
@@ -33,38 +33,41 @@ module cce_sort8 #(
     return result;
   endfunction
 
-  // Two levels of the network for each pipeline stage
-  function automatic logic [8*WIDTH-1:0] network_stage(
+  // One level of the network for each pipeline stage
+  function automatic logic [8*WIDTH-1:0] network_level(
     input logic [8*WIDTH-1:0] keys,
-    input int                 stage
+    input int                 level
   );
     logic [8*WIDTH-1:0] work;
     work = keys;
-    case (stage)
+    case (level)
       0: begin
         work = exchange(work, 0, 1);
         work = exchange(work, 2, 3);
         work = exchange(work, 4, 5);
         work = exchange(work, 6, 7);
-
+      end
+      1: begin
         work = exchange(work, 0, 2);
         work = exchange(work, 1, 3);
         work = exchange(work, 4, 6);
         work = exchange(work, 5, 7);
       end
-      1: begin
+      2: begin
         work = exchange(work, 1, 2);
         work = exchange(work, 5, 6);
-
+      end
+      3: begin
         work = exchange(work, 0, 4);
         work = exchange(work, 1, 5);
         work = exchange(work, 2, 6);
         work = exchange(work, 3, 7);
       end
-      2: begin
+      4: begin
         work = exchange(work, 2, 4);
         work = exchange(work, 3, 5);
-
+      end
+      5: begin
         work = exchange(work, 1, 2);
         work = exchange(work, 3, 4);
         work = exchange(work, 5, 6);
@@ -74,7 +77,7 @@ module cce_sort8 #(
   endfunction
 
   // Network clock
-  logic [2:0] stage_valid;
+  logic [5:0] stage_valid;
   logic       network_enable;
   logic       network_clk;
 
@@ -91,24 +94,26 @@ module cce_sort8 #(
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], in_valid};
+      stage_valid <= {stage_valid[4:0], in_valid};
     end
   end
 
-  // Stage registers
-  logic [8*WIDTH-1:0] stage_keys [1:3];
+  // Stage registers, one set a level
+  for (genvar s = 0; s < 6; s++) begin : g_stage
+    logic [8*WIDTH-1:0] keys;
 
-  always_ff @(posedge network_clk) begin
-    stage_keys[1] <= network_stage(in_keys, 0);
-  end
-
-  for (genvar s = 1; s < 3; s++) begin : g_stage
-    always_ff @(posedge network_clk) begin
-      stage_keys[s + 1] <= network_stage(stage_keys[s], s);
+    if (s == 0) begin : g_first
+      always_ff @(posedge network_clk) begin
+        keys <= network_level(in_keys, 0);
+      end
+    end else begin : g_next
+      always_ff @(posedge network_clk) begin
+        keys <= network_level(g_stage[s - 1].keys, s);
+      end
     end
   end
 
-  assign out_valid = stage_valid[2];
-  assign out_keys = stage_keys[3];
+  assign out_valid = stage_valid[5];
+  assign out_keys = g_stage[5].keys;
 
 endmodule
