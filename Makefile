@@ -4,10 +4,10 @@ SIGNOFF_CONFIG := signoff/lacebark_cce.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model bench coverage mutants early check-chains picture picture-routed clean
+.PHONY: test ci model bench coverage mutants early check-chains placed-timing picture picture-routed clean
 
 # What CI runs on every landing
-test ci: model bench coverage mutants place check-floorplan check-chains early
+test ci: model bench coverage mutants place check-floorplan check-chains placed-timing early
 
 # Reference model, its cases and the occupancy study
 model:
@@ -29,6 +29,11 @@ mutants:
 # The 16 scan chains of the placed database
 check-chains: place
 	openroad -python -exit flow/scripts/check_chains.py $(FLOW_RESULTS)/3_place.odb
+
+# Setup slack at SS after detailed placement, clocks ideal, against -50 ps
+placed-timing: place
+	REPORT_ODB=$(FLOW_RESULTS)/3_place.odb REPORT_OUT=build/signoff/placed \
+	  openroad -no_splash -exit flow/scripts/report_placed_timing.tcl
 
 # Constraints and taps on the placed database
 early: place

@@ -54,7 +54,10 @@ if {[catch {
 } message]} {
   fail "cannot load the design: $message"
 }
-set_propagated_clock [all_clocks]
+# Before the tree the clocks stay ideal
+if {[setting REPORT_CLOCKS propagated] eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 if {$spef eq "none"} {
   source $platform/setRC.tcl
