@@ -56,7 +56,7 @@ plusargs (design.json).
      - Three compare-exchange levels a stage miss 1.0 ns at SS by 278 ps, and a four-stage divider misses by far more.
      - high
      - Two levels a stage, a nine-stage divider, and a latency budget recomputed with them. Placement then showed two levels 40 to 150 ps past the period, so each level now takes a cycle of its own (six stages for the 8-input networks, and ten steps through one register set for the median, which sorts once a row) and the budget is 43 cycles.
-     - placed timing at SS (runs/); bench +test=workload (row_latency_cycles)
+     - make placed-timing at SS in CI (place-9 in runs/place-8.rst, -19.9 ps); bench +test=workload (row_latency_cycles)
    * - DR-9
      - Reset pins given the 4 ns port budget reach their synchronizers at about 4.1 ns against a 1.0 ns bound.
      - high

@@ -67,6 +67,13 @@ mend-1      netlist      --        --          --        --          --     --  
 full-8      routed,      met       0           met       0           0      25,394        full-8.rst
             ECO,
             sign-off
+cts-4       clock tree   --        --          --        --          --     --            cts-4.rst
+            (three
+            trees)
+place-8     detailed     -30.2     -490        not run   not run     --     23,863        place-8.rst
+            placement
+place-9     detailed     -19.9     -513        not run   not run     --     23,866        place-8.rst
+            placement
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -94,4 +101,6 @@ ps of hold at FF); its area is utilization times the core area, as full-6's
 of hold at FF in the ECO's check sessions); its area is the final report's
 cell area less fill, macros and taps included. Its first try, with the median
 split of wide clock leaves, was stopped in detailed routing and is described
-in full-8.rst.
+in full-8.rst. From place-8 on, placed slack is from ``make placed-timing``
+and area is cells, taps and macros of the placed database (report_area.py);
+place-8 and place-9 are the RTL of b846acf on the old and the new outline.

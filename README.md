@@ -16,31 +16,29 @@ channel and the three row buffers east of them.
 
 ## Status
 
-The sign-off command passes: `signoff run signoff/lacebark_cce.toml` gave
-SIGNOFF PASS (29 checks) on run full-8 (runs/full-8.rst), the flow of commit
-2a44579 taken from the placement of place-6 through the clock tree, routing,
-the ECO stage, the finish stage and the views at the thread counts that
-flow/flow.mk pins, then the full sign-off run and the own checks. The design
-is still not signed off as a whole, because two of the project's own targets
-are missed: core_clk insertion (360.3 ps against 350) and utilization (55.3%
-against 53%). Both stand in signoff/pending with the placed slack of the
-trial netlist. The RTL is frozen at commit 98a6390 (runs/rtl-freeze.rst).
+The RTL was frozen again at commit b846acf (runs/rtl-freeze.rst): every
+compare-exchange level of the sort networks now takes a cycle, and the bank
+select of column correction no longer drives a 256-load tree ahead of the
+subtract. The trial netlist's placed slack meets its target at last
+(core_clk -19.9 ps against -50, place-9 in runs/place-8.rst), and the outline
+was set again with the new RTL (274.320 x 171.450 um, 52.5% placed).
 
-The placement databases of full-8 are those of full-6, which the clean build
-clean-1 repeated bit for bit. The whole of `make signoff` from a clean
-checkout last ran as clean-1 (runs/clean-1.rst) on the flow of commit
-39d1e04, so the head's post-tree hook has been run from copied placement
-stamps and not from an empty checkout. The figures below come from full-8
-unless a row names another run (runs/README.rst). Every slack that involves
-an SRAM rests on its typical-only view, so those are estimates.
+The new RTL has been placed but not yet routed or signed off. The routed and
+signed-off figures below come from run full-8 (runs/full-8.rst) on the RTL of
+98a6390 and the flow of commit 2a44579, where `signoff run
+signoff/lacebark_cce.toml` gave SIGNOFF PASS (29 checks) and two of the
+project's own targets were missed: core_clk insertion (360.3 ps against 350)
+and utilization (55.3% against 53%). Both stand in signoff/pending. Rows that
+name place-9 or the bench are on the new RTL. Every slack that involves an
+SRAM rests on its typical-only view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixels per cycle, workload | at least 16 | 16.0 | bench `+test=workload` |
-| Row latency, last pixel west to first word east | at most 48 cycles | 34 | bench `+test=workload` |
-| Line and branch coverage by the bench | 90% each | 99.6% lines, 99.2% branches | `make coverage` on 98a6390 (rtl-freeze.rst) |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | mutants-2 |
-| Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -79.9 ps (TNS -1.6 ns), rx_clk met | place-6 |
+| Row latency, last pixel west to first word east | at most 48 cycles | 42 | bench `+test=workload` on b846acf |
+| Line and branch coverage by the bench | 90% each | 99.6% lines, 99.3% branches | `make coverage` on b846acf (rtl-freeze.rst) |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | mutants-3, on b846acf |
+| Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -19.9 ps (TNS -0.5 ns), rx_clk +93.3 ps | place-9 |
 | Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | met (+5.9 ps at SS; -18.6 ps before the ECO stage) | full-8, sign-off |
 | Hold at SS, TT and FF, both modes | no negative slack | met (+1.9 ps at FF) | full-8, sign-off |
 | core_clk insertion, skew | 350 ps, 80 ps | 360.3 ps, 77.4 ps | full-8, own check on the extracted block |
@@ -62,21 +60,23 @@ every corner, slew and clock slew, the buffers at every port, core_clk skew,
 the clock-domain crossings, static IR drop, the flow from synthesis to the GDS
 through make with an ECO stage on the routed block, and the hand-off views
 (LEF abstract and a Liberty model at each corner, one corner a session, by
-`make views`). Every check of the sign-off run on full-8 passed. Open, each
-listed in signoff/pending: the placed slack of the trial netlist (the routed
-block meets setup), core_clk insertion (360.3 ps against 350) and
-utilization (55.3% routed against 53%). The project's own checks (the
-scripts of `make own-checks`) were each seen to fail on a bad input, and all
-of them ran on full-8: core_clock and area fail on those two targets, and
-rx_lanes, reset_xcheck and scan_shift pass.
+`make views`), each on full-8, and the placed slack of the trial netlist on
+the new RTL (place-9). Every check of the sign-off run on full-8 passed. Open:
+the routed build and sign-off of the new RTL, and, listed in signoff/pending,
+core_clk insertion (360.3 ps against 350 on full-8; three more trees tried in
+cts-4 missed it too) and utilization (55.3% routed against 53% on full-8). The
+project's own checks (the scripts of `make own-checks` and `make
+placed-timing`) were each seen to fail on a bad input. The own checks ran on
+full-8: core_clock and area fail on those two targets, and rx_lanes,
+reset_xcheck and scan_shift pass.
 
 ## Building and testing
 
 The test command is `make test` (what `.ci/run` calls). It runs the model's tests,
 the occupancy study and the case check, `signoff run --only lock,design,bench`,
 `signoff run --only coverage` and `signoff run --only mutants` on the RTL, the flow through detailed placement with
-the scan chains stitched, the floorplan and chain checks on the placed database,
-and `signoff run --early` on it.
+the scan chains stitched, the floorplan and chain checks and the placed slack
+(`make placed-timing`) on the placed database, and `signoff run --early` on it.
 
 | Command | What it does |
 |---|---|
@@ -88,6 +88,7 @@ and `signoff run --early` on it.
 | `make check-floorplan` | placed database against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-chains` | the 16 scan chains of the placed database |
+| `make placed-timing` | setup slack of core_clk and rx_clk at SS on the placed database, clocks ideal, against -50 ps |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow on to the GDS; `eco` swaps cell flavours on the routed block |
 | `make views` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty model per corner in build/views |
 | `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks |
