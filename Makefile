@@ -53,8 +53,9 @@ signoff: views
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
 
 own-checks: $(OWN_CHECKS)
 
