@@ -8,10 +8,10 @@ FLOW_WORK ?= build/flow
 # Thread counts are pinned, since a stage repeats exactly only at a fixed
 # count: placement and what comes before it at 6, the clock tree, global
 # route, ECO and finishing at 8 (the counts that built full-6), and detailed
-# routing at 12, which is most of a build's time.
+# routing at 14, which is most of a build's time.
 NUM_CORES ?= 6
 LATE_CORES ?= 8
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 14
 
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
@@ -36,7 +36,7 @@ FLOW_FLOORPLAN_KEY := $(call flow_hash,$(FLOW_SYNTH_KEY),flow/floorplan.py flow/
   flow/scripts/scan_flops.tcl flow/scripts/macros.tcl flow/scripts/keepouts.tcl flow/scripts/capture_flops.tcl flow/scripts/pdn.tcl \
   flow/scripts/check_grid.tcl)
 FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_FLOORPLAN_KEY),flow/scripts/scan_chains.tcl flow/scripts/check_placed.tcl)
-FLOW_CTS_KEY := $(call flow_hash,$(FLOW_PLACE_KEY),flow/config_route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+FLOW_CTS_KEY := $(call flow_hash,$(FLOW_PLACE_KEY),flow/config_route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_trim.tcl \
   flow/scripts/scan_restitch.tcl)
 FLOW_GRT_KEY := $(call flow_hash,$(FLOW_CTS_KEY),)
 FLOW_ROUTE_KEY := $(call flow_hash,$(FLOW_GRT_KEY) $(ROUTE_CORES),)

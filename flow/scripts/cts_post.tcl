@@ -2,9 +2,12 @@
 
 set block [ord::get_db_block]
 
-# SRAM clocks onto the nearest leaf of the core_clk register tree. The tree
+# SRAM clocks from the nearest leaf of the core_clk register tree. The tree
 # builder gives the clock gates a tree of their own (core_clk) and the
 # registers on the ungated clock another (core_clk_regs).
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# leaf buffer's input. Hung on the leaf itself, an SRAM 16 um away loaded it
+# to 61 fF and arrived 50 ps after the leaf's registers (full-9's tree).
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
@@ -16,6 +19,7 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "cts_post.tcl: no leaf buffer of the core_clk register tree"
 }
+set sram_buffers 0
 foreach name $::sram_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
@@ -31,9 +35,15 @@ foreach name $::sram_clock_pins {
       set nearest $distance
     }
   }
-  set net [[$best findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_sram_[incr sram_buffers]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts "cts_post.tcl: $name/clk on [$net getName], [expr {$nearest / 1000.0}] um from [$best getName]"
+  puts "cts_post.tcl: $name/clk on [$buffer getName], beside the leaf [$best getName] [expr {$nearest / 1000.0}] um away"
 }
 
 # Clock leaves
@@ -330,6 +340,9 @@ foreach item $long_nets {
   }
 }
 puts "cts_post.tcl: [llength $long_nets] long register nets buffered"
+
+# Delay buffers off the latest branches (cts_trim.tcl)
+source [file join [file dirname [info script]] cts_trim.tcl]
 
 # Port budgets now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
