@@ -228,7 +228,10 @@ domain may arrive later than them. The capture flops' outputs then need hold
 margin, which repair gives them.
 
 The core_clk tree starts at the south pin, and the SRAM clock pins are hung on
-the register tree after the tree is built. The targets are 350 ps of insertion
+the register tree after the tree is built, each from a buffer of its own beside
+the pin that is driven from the input of the nearest leaf buffer. An SRAM
+clock pin on the leaf itself loaded it enough to make the SRAM and the leaf's
+registers the latest sinks of the clock. The targets are 350 ps of insertion
 and 80 ps of skew. Nearly every core_clk register sits behind one of the 30
 clock gates, and the largest gate drives 1,337 registers spread over half the
 die. Before the tree is built, each gate is therefore copied once for every
@@ -244,6 +247,15 @@ on the same parent net, so at the same depth) than its own moves to that
 sibling. A leaf whose registers still span more than 100 um is split at the
 widest gap between them by a copy of its buffer, and a leaf buffer more than
 20 um from the centre of its registers is moved there.
+
+The builder balances the gated branches against the ungated register tree
+with delay buffers, and it overshoots: branches with three to five of them
+came out up to 50 ps later than the latest branch with none. Before repair,
+the tree is therefore timed on the M5 clock wire, and a delay buffer above the
+latest registers is taken out whenever every register below it would still
+arrive after the earliest register of the clock. On the placement of the
+current RTL this took 12 of the 75 delay buffers out, and the estimate of
+skew fell from 95 to 56 ps (runs/cts-4.rst).
 
 Clock gates are explicit ``cce_clock_gate`` instances (an ICG cell with its
 test enable on scan_en) on the sort networks, the accumulators, the output

@@ -1,5 +1,8 @@
-cts-4: clock gates without a tree below them
-============================================
+cts-4: the core_clk tree on the new RTL's placement
+===================================================
+
+Trees without a tree below the gates
+------------------------------------
 
 On full-8 the latest core_clk registers sit behind a clock-gate copy with two
 buffer levels of its own below it, and the tree builder adds delay buffers
@@ -40,3 +43,37 @@ and its branches came out 60 to 150 ps apart once they were gone. Neither was
 kept. A tree that reaches the target would need the builder to balance gate
 pins with their delay, or a hand-built trunk to the gate copies, which the
 post-tree hook cannot give after the fact.
+
+Trimmed delay buffers and SRAM clock buffers
+--------------------------------------------
+
+The stock tree on the placement of the new RTL (place-9) came out worse than
+on full-8's: 418.4 ps of insertion and 95.3 ps of skew on the same harness, and
+1,988 hold buffers in the tree stage. The latest registers sat below three to
+five of the builder's delay buffers (about 25 ps each), while the latest
+registers with none arrived at 366 ps. Next came the ungated register tree,
+below a chain of five delay buffers at its root, and in it an SRAM whose clock
+pin hung on a leaf 16 um away: the leaf carried 61 fF, and the SRAM arrived 50
+ps after the leaf's registers.
+
+The post-tree hook now gives each SRAM a buffer of its own beside its clock
+pin, driven from the input of the nearest leaf, and takes a delay buffer out
+when it sits above the latest registers and no register below it would come
+earlier than 2 ps after the earliest register of the clock
+(flow/scripts/cts_trim.tcl). Both were tried on place-9's placement with the
+clock-tree stage alone:
+
+=========================  ==============  =========  ==============  ===========================
+Tree                       Insertion (ps)  Skew (ps)  Hold buffers    Delay buffers taken out
+                                                      in the stage
+=========================  ==============  =========  ==============  ===========================
+stock (full-9's first      418.4           95.3       1,988           --
+try)
+trim only                  --              --         --              4 (in-session range 339 to
+                                                                      412 ps, derated)
+SRAM buffers and trim      379.4           56.3       960             12 (339 to 398 ps, derated)
+=========================  ==============  =========  ==============  ===========================
+
+The second is in the flow from commit 4cbb19c, and full-9 was restarted from
+the clock tree with it. Insertion is still about 30 ps over the target on
+this harness, which read 21 ps more than the routed block on full-8.
