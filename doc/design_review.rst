@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before design work, with only the requirements and the
 plan as input, by working concrete cases through it. Only faults shown by a
 failing case were kept. A second review of the plan and the requirements added
-the R2 cases. Each fault and its fix are
+the R2 cases. The change to one compare-exchange level a cycle (DR-8) was
+reviewed the same way and added R3-1; that review also worked the latency
+budget, the row-buffer slack, every unit that counts on the sort latency, and
+the cleared landing flops through word reads, table accesses, aborted rows and
+resets, and found no fault there. Each fault and its fix are
 below, with the test or run that covers it. Bench runs are named by their
 plusargs (design.json).
 
@@ -92,6 +96,12 @@ plusargs (design.json).
      - medium
      - UPDATE_ENABLE and BANDING_ENABLE are sampled at frame start, and the sampled BANDING_ENABLE stays with each row until it has been read out.
      - bench +test=sync_errors (settings written while a frame is open leave its rows unchanged) and +test=workload (a frame with BANDING_ENABLE 0 between two with 1)
+
+   * - R3-1
+     - One level a stage adds 816 registers to the trim-group networks and 1,360 to the median network, about 810 um2, so the placed design would fill 54.2% of the frozen core, outside the floorplan's 53 +- 1%.
+     - medium
+     - The median network, which sorts once a row, steps one register set through its ten levels (272 registers in place of 1,360), and the outline is set again with the new RTL.
+     - make check-floorplan in CI (52.5% placed, place-9 in runs/place-8.rst)
 
 
 A bit error that turns one lane's 0x800 into another valid code word was noted
