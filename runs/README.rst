@@ -74,6 +74,9 @@ place-8     detailed     -30.2     -490        not run   not run     --     23,8
             placement
 place-9     detailed     -19.9     -513        not run   not run     --     23,866        place-8.rst
             placement
+full-9      routed,      -1.3      -1.3        +0.8      0           0      24,967        full-9.rst
+            ECO,                               at FF
+            sign-off
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -104,3 +107,7 @@ split of wide clock leaves, was stopped in detailed routing and is described
 in full-8.rst. From place-8 on, placed slack is from ``make placed-timing``
 and area is cells, taps and macros of the placed database (report_area.py);
 place-8 and place-9 are the RTL of b846acf on the old and the new outline.
+full-9's figures are sign-off's on the routed and extracted block (its
+sign-off run wrote runs/signoff.csv); its area is sign-off's cell area and
+the macros. Its first clock tree, with the stock balancing, was stopped in
+detailed routing and is described in full-9.rst and cts-4.rst.

@@ -10,7 +10,7 @@ pixels a cycle east to the electron-counting block. It is one flat ASAP7 block a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed block of run `full-8` (see runs/README.rst), M3 to M6,
+The picture is the routed block of run `full-9` (see runs/README.rst), M3 to M6,
 with the sensor strip on the west edge, the four offset banks around the bank
 channel and the three row buffers east of them.
 
@@ -19,18 +19,25 @@ channel and the three row buffers east of them.
 The RTL was frozen again at commit b846acf (runs/rtl-freeze.rst): every
 compare-exchange level of the sort networks now takes a cycle, and the bank
 select of column correction no longer drives a 256-load tree ahead of the
-subtract. The trial netlist's placed slack meets its target at last
-(core_clk -19.9 ps against -50, place-9 in runs/place-8.rst), and the outline
-was set again with the new RTL (274.320 x 171.450 um, 52.5% placed).
+subtract. The trial netlist's placed slack now meets its target (core_clk
+-19.9 ps against -50, place-9), and the outline was set again with the new
+RTL (274.320 x 171.450 um, 52.5% placed).
 
-The new RTL has been placed but not yet routed or signed off. The routed and
-signed-off figures below come from run full-8 (runs/full-8.rst) on the RTL of
-98a6390 and the flow of commit 2a44579, where `signoff run
-signoff/lacebark_cce.toml` gave SIGNOFF PASS (29 checks) and two of the
-project's own targets were missed: core_clk insertion (360.3 ps against 350)
-and utilization (55.3% against 53%). Both stand in signoff/pending. Rows that
-name place-9 or the bench are on the new RTL. Every slack that involves an
-SRAM rests on its typical-only view, so those are estimates.
+Run full-9 (runs/full-9.rst) built the new RTL with `make signoff` from an
+empty build folder, synthesis to placement at commit c77de42 and the clock
+tree onwards at commit 4cbb19c, whose post-tree hook gives each SRAM clock a
+buffer of its own and takes the tree builder's delay buffers off the latest
+branches. Its sign-off run read SIGNOFF FAIL: 25 checks passed, clocks
+failed on three register clock pins at 61 to 67 ps of slew at TT against 60,
+and slack and electrical were open on rows that the ECO stage's misses had
+put in signoff/pending. The design is not signed off. Open, each in
+signoff/pending: setup at SS misses by 1.3 ps at one register, eight pins are
+up to 19.3 ps over the slew limit, three register clock pins are over the TT
+clock slew limit (all three on the routed block of full-9); core_clk insertion (361.2 ps against 350) and utilization
+(55.3% against 53%) are the project's own targets that stay missed. The
+figures below come from full-9 and its sign-off run unless a row names
+another run. Every slack that involves an SRAM rests on its typical-only
+view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,36 +46,33 @@ SRAM rests on its typical-only view, so those are estimates.
 | Line and branch coverage by the bench | 90% each | 99.6% lines, 99.3% branches | `make coverage` on b846acf (rtl-freeze.rst) |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | mutants-3, on b846acf |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -19.9 ps (TNS -0.5 ns), rx_clk +93.3 ps | place-9 |
-| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | met (+5.9 ps at SS; -18.6 ps before the ECO stage) | full-8, sign-off |
-| Hold at SS, TT and FF, both modes | no negative slack | met (+1.9 ps at FF) | full-8, sign-off |
-| core_clk insertion, skew | 350 ps, 80 ps | 360.3 ps, 77.4 ps | full-8, own check on the extracted block |
-| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 179.1 ps, 0.4 ps, 10.4 ps; FF 90.7 ps, 0.5 ps, 8.4 ps | full-8, own check on the extracted block |
-| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-8, sign-off |
-| SLVT share of cells | at most 32% | 15.0% | full-8 |
-| Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.6% placed); 275.6 x 172.3 um | full-8, place-6 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-8, sign-off |
-| Slew and port buffers | Liberty and SDC limits | no pin over; every port buffered | full-8, sign-off |
-| Clock slew at TT | 60 ps | 57.4 ps worst | full-8, sign-off |
-| Static IR per rail | 3% | 1.44% (10.1 mV) in sign-off at the workload's 84.5 mW, fed at the M9 pins; the flow's own estimate at 152 mW with default activity read VDD 3.64%, VSS 2.98% | full-8, sign-off and the flow's final report |
+| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | -1.3 ps at SS at one endpoint (-14.5 ps before the ECO stage); open | full-9, sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | met (+0.8 ps at FF) | full-9, sign-off |
+| core_clk insertion, skew | 350 ps, 80 ps | 361.2 ps, 62.6 ps | full-9, own check on the extracted block |
+| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 187.6 ps, 0.5 ps, 15.7 ps; FF 95.2 ps, 0.6 ps, 13.7 ps | full-9, own check on the extracted block |
+| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-9, sign-off |
+| SLVT share of cells | at most 32% | 12.8% | full-9 |
+| Utilization, aspect | 53%, 1.6 to 1 | 55.3% routed (52.5% placed); 274.3 x 171.5 um | full-9, place-9 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-9, sign-off |
+| Slew and port buffers | Liberty and SDC limits | 8 pins over at SS, worst 339.3 ps against 320; every port buffered | full-9, sign-off |
+| Clock slew at TT | 60 ps | 67.4 ps worst, 3 pins over | full-9, sign-off |
+| Static IR per rail | 3% | 1.56% (10.9 mV) in sign-off at the workload's 86.4 mW, fed at the M9 pins | full-9, sign-off |
 
 Closed: the specification, the reference model, the frozen RTL, the
 self-checking bench with its mutant and coverage scores (both in CI), the
 constraints of both modes, scan stitching with its CI check, the floorplan and
-scan targets, the rx_clk capture tree (insertion and skew on every lane at SS
-and FF, routed) and its port-register window, setup and hold in both modes at
-every corner, slew and clock slew, the buffers at every port, core_clk skew,
-the clock-domain crossings, static IR drop, the flow from synthesis to the GDS
-through make with an ECO stage on the routed block, and the hand-off views
-(LEF abstract and a Liberty model at each corner, one corner a session, by
-`make views`), each on full-8, and the placed slack of the trial netlist on
-the new RTL (place-9). Every check of the sign-off run on full-8 passed. Open:
-the routed build and sign-off of the new RTL, and, listed in signoff/pending,
-core_clk insertion (360.3 ps against 350 on full-8; three more trees tried in
-cts-4 missed it too) and utilization (55.3% routed against 53% on full-8). The
-project's own checks (the scripts of `make own-checks` and `make
-placed-timing`) were each seen to fail on a bad input. The own checks ran on
-full-8: core_clock and area fail on those two targets, and rx_lanes,
-reset_xcheck and scan_shift pass.
+scan targets, the placed slack of the trial netlist (place-9, in CI by `make
+placed-timing`), the rx_clk capture tree (insertion and skew on every lane at
+SS and FF, routed) and its port-register window, hold in both modes at every
+corner, core_clk skew, the clock-domain crossings, static IR drop, DRC and
+LVS, the flow from synthesis to the GDS through make with an ECO stage on the
+routed block, and the hand-off views (LEF abstract and a Liberty model at each
+corner, one corner a session, by `make views`), each on full-9. Open, each in
+signoff/pending: setup at SS (-1.3 ps), slew (8 pins), TT clock slew (3
+pins), core_clk insertion (361.2 ps) and utilization (55.3%). The project's
+own checks (`make own-checks` and `make placed-timing`) were each seen to fail
+on a bad input. On full-9, core_clock and area fail on those two targets, and
+rx_lanes, reset_xcheck and scan_shift pass.
 
 ## Building and testing
 
