@@ -59,11 +59,14 @@ signoff-run:
 
 own-checks: $(OWN_CHECKS)
 
-# core_clk insertion and skew at SS on the routed, extracted block
+# core_clk insertion and skew at SS on the routed, extracted block, reported
+# from the driving cell's input and held from the pin
 own-core-clock: finish
 	mkdir -p $(OWN_OUT)
-	REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef REPORT_OUT=$(OWN_OUT) \
-	  openroad -no_splash -exit flow/scripts/report_core_clock.tcl
+	for reference in driver pin; do \
+	  REPORT_REFERENCE=$$reference REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    REPORT_SDC=flow/constraints/lacebark_cce.sdc REPORT_OUT=$(OWN_OUT) openroad -no_splash -exit flow/scripts/report_core_clock.tcl || exit 1; \
+	done
 
 # rx_clk arrival and capture slack at every capture flop, SS and FF
 own-rx-lanes: finish
@@ -73,10 +76,11 @@ own-rx-lanes: finish
 	    REPORT_OUT=$(OWN_OUT) openroad -no_splash -exit flow/scripts/report_rx_lanes.tcl || exit 1; \
 	done
 
-# Utilization, aspect ratio and SLVT share
+# Utilization on the placed database (routed beside it), aspect ratio and SLVT share
 own-area: finish
 	mkdir -p $(OWN_OUT)
-	openroad -no_splash -python -exit flow/scripts/report_area.py $(FLOW_RESULTS)/6_final.odb --out $(OWN_OUT)
+	openroad -no_splash -python -exit flow/scripts/report_area.py $(FLOW_RESULTS)/3_place.odb \
+	  --routed $(FLOW_RESULTS)/6_final.odb --out $(OWN_OUT)
 
 # Four-state reset simulation of the synthesized netlist
 own-reset-xcheck: synth

@@ -240,13 +240,23 @@ copies share the gate's enable and test enable, so the function is unchanged,
 and the gates become sinks at the leaf level of one tree whose branches the
 builder can balance. The clock buffers are SLVT.
 
-The builder's leaves are then tidied before timing repair, because the clock
-slew limit at TT is 60 ps and a leaf wire of about 100 um breaks it. A
-register that stands more than 20 um nearer the buffer of a sibling leaf (one
-on the same parent net, so at the same depth) than its own moves to that
-sibling. A leaf whose registers still span more than 100 um is split at the
-widest gap between them by a copy of its buffer, and a leaf buffer more than
-20 um from the centre of its registers is moved there.
+The builder's leaves are then tidied before timing repair, because sign-off
+holds every register clock pin to 60 ps of slew at TT. A register that stands
+more than 20 um nearer the buffer of a sibling leaf (one on the same parent
+net, so at the same depth) than its own moves to that sibling, and a leaf
+buffer more than 20 um from the centre of its registers is moved there.
+
+The leaves are then sized for slew at SS on the placement estimate. In
+full-9, at the register clock pins that the estimate put above 35 ps, the
+extracted slew came out at most 1.18 times the estimate, and the TT slew was
+at most 0.94 of the SS slew. A pin at 51 ps at SS on the estimate thus reads
+at most 51 x 0.94 x 1.18 = 57 ps at TT once routed. A leaf with a register over
+51 ps is split at the widest gap between its registers by a copy of its
+buffer, each buffer at the centre of its group, until none is over. A
+BUFx12 leaf meets this up to about 85 um of wire (full-9's worst leaf, six
+registers over 88 um, read 61.5 ps). After the clock-tree stage a separate
+check reads every register clock pin at TT on the same estimate and stops the
+flow before routing if any is over 48 ps (60 / 1.18 is 51, less 3 ps).
 
 The builder balances the gated branches against the ungated register tree
 with delay buffers, and it overshoots: branches with three to five of them
@@ -256,6 +266,16 @@ latest registers is taken out whenever every register below it would still
 arrive after the earliest register of the clock. On the placement of the
 current RTL this took 12 of the 75 delay buffers out, and the estimate of
 skew fell from 95 to 56 ps (runs/cts-4.rst).
+
+Insertion is counted from the core_clk pin, with the pin switching as the
+hand-off timing model has it (the views are written without the driving cell
+that the constraints put on every input). That is the point at which the
+chip's tree balances the block against its neighbours, and the figure is held
+to 350 ps at SS without OCV derate. The same check also reports insertion from
+the input of the BUFx4 that the constraints drive the pin with, which is how
+sign-off's clock latency counts it. On full-9 the two read 333.9 and 361.2 ps:
+the driving cell adds 21.1 ps, and its 58 ps edge slows the first tree buffer
+by a further 6 ps.
 
 Clock gates are explicit ``cce_clock_gate`` instances (an ICG cell with its
 test enable on scan_en) on the sort networks, the accumulators, the output
@@ -297,8 +317,12 @@ Floorplan
 
 Data flow west to east, and every 256-bit bus crosses a macro edge straight
 into the logic that it feeds. The outline is 1.6 wide to 1 tall and is set from
-the first synthesis for 53% utilization, counting cells and macros over the
-core area. The first outline, 270 x 169 um, holds the 14,603 um2 of SRAM
+the first synthesis for 53% utilization, counting cells, taps and macros over
+the core area of the placed database, before the clock tree. That is the
+figure against which the outline was sized at RTL freeze, and the target is
+read there. The clock tree, the hold buffers and the clock-gate copies come on
+top, and the routed figure is reported beside it (55.3% on full-9, against
+52.5% placed). The first outline, 270 x 169 um, holds the 14,603 um2 of SRAM
 (four 33.25 x 46.8 um banks and three 33.25 x 84 um row buffers) and about
 9,600 um2 of cells at 53%.
 

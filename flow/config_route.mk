@@ -19,6 +19,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # stage. This pass repairs the worst tenth.
 export TNS_END_PERCENT = 10
 
+# Repair after global route, with a slew margin (flow/scripts/grt_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_pre.tcl
+
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_report_pre.tcl

@@ -37,8 +37,8 @@ FLOW_FLOORPLAN_KEY := $(call flow_hash,$(FLOW_SYNTH_KEY),flow/floorplan.py flow/
   flow/scripts/check_grid.tcl)
 FLOW_PLACE_KEY := $(call flow_hash,$(FLOW_FLOORPLAN_KEY),flow/scripts/scan_chains.tcl flow/scripts/check_placed.tcl)
 FLOW_CTS_KEY := $(call flow_hash,$(FLOW_PLACE_KEY),flow/config_route.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/cts_trim.tcl \
-  flow/scripts/scan_restitch.tcl)
-FLOW_GRT_KEY := $(call flow_hash,$(FLOW_CTS_KEY),)
+  flow/scripts/scan_restitch.tcl flow/scripts/check_clock_slew.tcl flow/scripts/report_load.tcl)
+FLOW_GRT_KEY := $(call flow_hash,$(FLOW_CTS_KEY),flow/scripts/grt_pre.tcl)
 FLOW_ROUTE_KEY := $(call flow_hash,$(FLOW_GRT_KEY) $(ROUTE_CORES),)
 FLOW_ECO_KEY := $(call flow_hash,$(FLOW_ROUTE_KEY),flow/scripts/eco.tcl flow/constraints/lacebark_cce.sdc)
 FLOW_FINISH_KEY := $(call flow_hash,$(FLOW_ECO_KEY),flow/scripts/final_report_pre.tcl)
@@ -84,6 +84,8 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY): | $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORP
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY): | $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY) flow-outline
 	rm -f $(FLOW_LATE_STAMPS)
 	$(FLOW_ORFS_LATE) do-cts
+	REPORT_CORNER=typical REPORT_ODB=$(FLOW_RESULTS)/4_cts.odb REPORT_OUT=$(FLOW_WORK)/reports/clock_slew \
+	  openroad -no_splash -exit flow/scripts/check_clock_slew.tcl
 	touch $@
 
 $(FLOW_STAMPS)/grt-$(FLOW_GRT_KEY): | $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY) flow-outline

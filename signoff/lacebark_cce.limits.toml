@@ -90,3 +90,9 @@ min = 16
 [[goal]]
 figure = "bench_row_latency_cycles"
 max = 48
+
+# outline fixed at RTL freeze from the 53% utilization: 274.320 x 171.450 um
+[[goal]]
+figure = "die_area_um2"
+min = 47032
+max = 47033

@@ -124,73 +124,6 @@ dict for {parent leaves} $leaves_of {
 }
 puts "cts_post.tcl: $moved_sinks registers moved to a nearer sibling leaf"
 
-# Wide clock leaves split in two
-# One leaf below a copy of a sort-network gate drove ten registers beside its
-# buffer and three more about 95 um away, which saw 98 ps of clock slew at TT
-# (full-7). A leaf whose registers span more than 100 um (half perimeter) is
-# split at the widest gap between them along its longer side. A copy of its
-# buffer on the same parent net takes the far group, and each buffer stands
-# at the centre of its group.
-set splits 0
-foreach inst [$block getInsts] {
-  set sinks [clock_leaf_sinks $inst]
-  if {[llength $sinks] < 2} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span_x + $span_y <= 100000} {
-    continue
-  }
-  set axis [expr {$span_x >= $span_y ? 0 : 1}]
-  set keyed {}
-  foreach sink $sinks {
-    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] [[$sink getInst] getName] $sink]
-  }
-  set keyed [lsort -integer -index 0 [lsort -index 1 $keyed]]
-  set cut 1
-  set widest -1
-  for {set i 1} {$i < [llength $keyed]} {incr i} {
-    set gap [expr {[lindex $keyed $i 0] - [lindex $keyed [expr {$i - 1}] 0]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $i
-    }
-  }
-  set near {}
-  set far {}
-  foreach item [lrange $keyed 0 [expr {$cut - 1}]] {
-    lappend near [lindex $item 2]
-  }
-  foreach item [lrange $keyed $cut end] {
-    lappend far [lindex $item 2]
-  }
-  incr splits
-  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$splits]
-  set copy_net [odb::dbNet_create $block clknet_split_$splits]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach sink $far {
-    $sink disconnect
-    $sink connect $copy_net
-  }
-  $inst setLocation {*}[pin_centre $near]
-  $copy setLocation {*}[pin_centre $far]
-  $copy setPlacementStatus PLACED
-  puts "cts_post.tcl: [[[$inst findITerm Y] getNet] getName] ([llength $sinks] registers over\
-    [expr {($span_x + $span_y) / 1000.0}] um) split at a gap of [expr {$widest / 1000.0}] um,\
-    [llength $far] to [$copy getName]"
-}
-puts "cts_post.tcl: $splits clock leaves split"
-
 # Leaf buffers to their registers
 # Below some clock-gate copies the tree builder left a leaf buffer 30 to 70 um
 # from the registers that it drives, and two such leaf nets came out at up to
@@ -233,6 +166,106 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_post.tcl: $moved_leaves leaf buffers moved to their registers"
+
+# Clock leaves over the slew target split in two
+# Three registers on one leaf reached 61 to 67 ps of clock slew at TT in
+# full-9, against sign-off's 60, where the placement estimate read 53 to 57.
+# Over the register clock pins that the estimate put above 35 ps, the
+# extracted slew came out at most 1.18 times the estimate, and TT read at
+# most 0.94 of SS. A leaf is therefore split while one of its registers reads
+# over 51 ps at SS on the estimate (60 / 1.18 / 0.94 is 54). The split is at
+# the widest gap between its registers along the longer side of their box. A
+# copy of its buffer on the same parent net takes the far group, and each
+# buffer stands at the centre of its group.
+proc split_leaf {inst sinks index} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] [[$sink getInst] getName] $sink]
+  }
+  set keyed [lsort -integer -index 0 [lsort -index 1 $keyed]]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $keyed]} {incr i} {
+    set gap [expr {[lindex $keyed $i 0] - [lindex $keyed [expr {$i - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set near {}
+  set far {}
+  foreach item [lrange $keyed 0 [expr {$cut - 1}]] {
+    lappend near [lindex $item 2]
+  }
+  foreach item [lrange $keyed $cut end] {
+    lappend far [lindex $item 2]
+  }
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$index]
+  set copy_net [odb::dbNet_create $block clknet_split_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $copy_net
+  }
+  $inst setLocation {*}[pin_centre $near]
+  $copy setLocation {*}[pin_centre $far]
+  $copy setPlacementStatus PLACED
+  puts "cts_post.tcl: [[[$inst findITerm Y] getNet] getName] ([llength $sinks] registers over\
+    [expr {($span_x + $span_y) / 1000.0}] um) split at a gap of [expr {$widest / 1000.0}] um,\
+    [llength $far] to [$copy getName]"
+}
+
+set_propagated_clock [all_clocks]
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] $pin
+}
+set leaf_slew_target 51.0
+set splits 0
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -placement
+  set over {}
+  foreach inst [$block getInsts] {
+    set sinks [clock_leaf_sinks $inst]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set worst 0.0
+    foreach sink $sinks {
+      set name [string map {\\\[ \[ \\\] \]} "[[$sink getInst] getName]/CLK"]
+      set slew [expr {[get_property [dict get $clock_pins $name] slew_max] * 1.0}]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > $leaf_slew_target} {
+      lappend over [list $inst $sinks $worst]
+    }
+  }
+  if {![llength $over]} {
+    break
+  }
+  if {$round > 4} {
+    error "cts_post.tcl: [llength $over] clock leaves still over $leaf_slew_target ps after four rounds of splits"
+  }
+  foreach item $over {
+    lassign $item inst sinks worst
+    puts [format "cts_post.tcl: round %d, leaf %s at %.1f ps" $round [$inst getName] $worst]
+    split_leaf $inst $sinks [incr splits]
+  }
+}
+puts "cts_post.tcl: $splits clock leaves split for slew"
 
 # rx_clk capture spine onto the pin, beside the tree builder's root
 set rx_net [[$block findBTerm rx_clk] getNet]

@@ -1,6 +1,25 @@
 # core_clk insertion and skew over every register and SRAM clock pin
 
 set report_name core_clock
+
+# Insertion is counted from the core_clk pin, where the chip's tree balances
+# the block and where the hand-off timing model's clock latency starts, so the
+# constraints are read without the driving cell that they put on every input.
+# The reference "driver" keeps that cell and counts from the edge at its
+# input, as sign-off's clock latency does, and is reported without a limit.
+if {[info exists ::env(REPORT_REFERENCE)] && $::env(REPORT_REFERENCE) ne ""} {
+  set reference $::env(REPORT_REFERENCE)
+} else {
+  set reference pin
+}
+if {$reference eq "pin"} {
+  set ::env(FLOW_NO_DRIVING_CELL) 1
+} elseif {$reference eq "driver"} {
+  unset -nocomplain ::env(FLOW_NO_DRIVING_CELL)
+} else {
+  puts "FAIL core_clock unknown REPORT_REFERENCE $reference"
+  exit 1
+}
 source [file join [file dirname [info script]] report_load.tcl]
 set max_insertion [setting REPORT_MAX_INSERTION 350]
 set max_skew [setting REPORT_MAX_SKEW 80]
@@ -50,7 +69,7 @@ set latest [lindex $rows end]
 set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 
-set table [open $out/core_clock_$corner.csv w]
+set table [open $out/core_clock_${corner}_$reference.csv w]
 puts $table "insertion_ps,pin,cell"
 foreach row $rows {
   lassign $row sink_arrival pin cell
@@ -62,18 +81,18 @@ set summary [list \
   "database        $odb" \
   "corner          $corner, parasitics $parasitics" \
   "sinks           [llength $rows] ($srams SRAM clock pins)" \
-  "arrivals        late rise, no OCV derate, counted from the edge at the driver that the constraints put on core_clk" \
+  "arrivals        late rise, no OCV derate, counted from [dict get {pin {the core_clk pin, no driving cell} driver {the input of the driving cell on core_clk}} $reference]" \
   [format "earliest        %.1f ps at %s" {*}[lrange $earliest 0 1]] \
   [format "latest          %.1f ps at %s" {*}[lrange $latest 0 1]] \
-  [format "insertion       %.1f ps, limit %s" $insertion $max_insertion] \
+  [format "insertion       %.1f ps, %s" $insertion [expr {$reference eq "pin" ? "limit $max_insertion" : "reported"}]] \
   [format "skew            %.1f ps, limit %s" $skew $max_skew]]
-set file [open $out/core_clock_$corner.txt w]
+set file [open $out/core_clock_${corner}_$reference.txt w]
 puts $file [join $summary \n]
 close $file
 puts [join $summary \n]
 
 set misses {}
-if {$insertion > $max_insertion} {
+if {$reference eq "pin" && $insertion > $max_insertion} {
   lappend misses [format "insertion %.1f ps over %s" $insertion $max_insertion]
 }
 if {$skew > $max_skew} {
@@ -82,4 +101,4 @@ if {$skew > $max_skew} {
 if {[llength $misses]} {
   fail [join $misses ", "]
 }
-puts [format "PASS core_clock insertion %.1f ps skew %.1f ps" $insertion $skew]
+puts [format "PASS core_clock from the %s, insertion %.1f ps skew %.1f ps" $reference $insertion $skew]

@@ -29,14 +29,14 @@ foreach file [list $odb $sdc] {
 if {$spef ne "none" && ![file readable $spef]} {
   fail "cannot read $spef"
 }
-if {$corner ni {slow fast}} {
+if {$corner ni {slow typical fast}} {
   fail "unknown corner $corner"
 }
 file mkdir $out
 
 # Libraries of the corner, the same files as the platform's lists for LVT, RVT and SLVT
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 if {[catch {
   source $platform/liberty_suppressions.tcl
   foreach vt {LVT RVT SLVT} {
@@ -46,7 +46,7 @@ if {[catch {
       read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
     }
   }
-  # The SRAMs have only a typical view, which serves both corners.
+  # The SRAMs have only a typical view, which serves every corner.
   read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
   read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
   read_db $odb
