@@ -369,3 +369,66 @@ again with the flops of one clock leaf kept together, so that most scan hops
 see no skew and need no hold buffer. No chain ends on a synchronizer's first
 stage. LVT is the main flavour, RVT serves the APB domain and the FIFO storage,
 and SLVT goes only to paths that need it, at most 32% of cells.
+
+Repair margins
+--------------
+
+Hold is repaired after the clock tree and again after global route, to a
+margin of 20 ps on top of the 10 ps hold uncertainty and the derates. The
+margin comes from how far hold moved between global route and sign-off in
+full-9, endpoint by endpoint, with the sign-off constraints at each corner.
+The move grows with the path's delay, so what matters is the move of the
+endpoints that repair leaves near the margin. Those at 10 to 30 ps at global
+route lost at most 16.6 ps at FF and 11.3 ps at SS, and 20 ps covers that
+with 3 ps to spare. Endpoints with more slack moved further (up to 31.5 ps at
+FF from 44 ps) but kept it. The misses that the ECO stage mended in full-9 were
+scan hops, which the flow keeps out of hold repair once they meet hold by 5 ps
+after the tree, and not endpoints repaired to the margin.
+
+Most hold buffers come from the repair after the tree, on the placement
+estimate, and most of them are more than is needed by sign-off. Of full-9's
+4,490, 4,369 were inserted after the tree and 121 after global route. 3,921
+of them have more than 40 ps of hold slack at both SS and FF on the extracted
+block. By the endpoint that they serve:
+
+====================================  =======
+Endpoint                              Buffers
+====================================  =======
+Bank SRAM write data                    1,984
+Registers of the sensor port              662
+Registers of column correction            606
+Registers of the segment statistic        396
+Scan hops (SI)                            467
+Row-buffer SRAM write data                187
+Other registers and SRAM pins             188
+====================================  =======
+
+Every SRAM input needs 50 ps of hold, and the placement estimate sees the
+bank write data too early, so these chains are the first candidates for a
+repair that waits for global route.
+
+The repair of slew and capacitance after global route runs with a 20% slew
+margin, so it buffers every net whose estimated slew is over 256 ps at SS
+against the 320 ps limit. In full-9 it ran without a margin and left one net
+(fanout 71) at 309.7 ps, which came out at 339.3 ps once extracted. Among
+the nets that global route put at 256 ps or more, the extracted slew was at
+most 1.10 times the estimate, so the margin covers them. Shorter nets rose
+more (at most 1.29 times among nets from 200 ps up), and a net left just
+under 256 ps that rose as much would end at 330 ps. The ECO stage's slew
+round is there for such a net.
+
+The routed block then goes through an ECO stage that only swaps cells between
+flavours of the same footprint, so nothing moves and no wire changes. It
+extracts the block once and times it with the sign-off constraints in the
+func mode, one corner a session. A fast session lists the registers that
+launch failing hold paths. A slow session repairs setup with SLVT on the
+data cells of paths under 5 ps, drives nets over the slew limit with SLVT,
+and moves each listed register to RVT. A hold swap is kept only if the
+register's own inputs and outputs keep 5 ps of setup, after the cells ahead
+of its inputs have been given SLVT where that is all they need. Slow and fast
+sessions alternate until a slow session changes nothing, and every earlier
+hold swap is checked again in each fresh slow session. The stage ends with
+the worst setup, TNS, hold and the count of pins over the slew limit at SS
+and FF, read as sign-off reads them. On full-9's routed block it ended at
++6.0 ps of setup at SS and +0.8 ps of hold at FF, where the earlier stage had
+left -1.3 ps at the register that its hold step had moved to RVT.

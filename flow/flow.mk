@@ -100,13 +100,23 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): | $(FLOW_STAMPS)/grt-$(FLOW_GRT_KEY) flo
 	touch $@
 
 # Flavour-swap ECO on the routed block (flow/scripts/eco.tcl): reads
-# 5_3_fillcell.odb and writes 5_route.odb, one corner a session
+# 5_3_fillcell.odb and writes 5_route.odb, one corner a session. After the
+# extraction at the fast corner, a slow and a fast session a pass until a slow
+# session changes nothing; the last pass only reports.
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/lacebark_cce/base
+FLOW_ECO_PASSES := 1 2 3 4
+FLOW_ECO = $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+  ECO_SDC=$(abspath flow/constraints/lacebark_cce.sdc) ECO_LAST_PASS=$(lastword $(FLOW_ECO_PASSES))
+
 $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY): | $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY) flow-outline
-	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-*
-	for step in hold swap check_slow check_fast; do \
-	  $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$step \
-	    ECO_STEP=$$step ECO_SDC=$(abspath flow/constraints/lacebark_cce.sdc) || exit 1; \
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/finish-* $(FLOW_LOGS)/5_4_eco_*.log
+	$(FLOW_ECO) ECO_STEP=fast ECO_PASS=0 RUN_LOG_NAME_STEM=5_4_eco_fast_0
+	for pass in $(FLOW_ECO_PASSES); do \
+	  $(FLOW_ECO) ECO_STEP=slow ECO_PASS=$$pass RUN_LOG_NAME_STEM=5_4_eco_slow_$$pass || exit 1; \
+	  test -e $(FLOW_RESULTS)/5_eco_settled && break; \
+	  $(FLOW_ECO) ECO_STEP=fast ECO_PASS=$$pass RUN_LOG_NAME_STEM=5_4_eco_fast_$$pass || exit 1; \
 	done
+	test -e $(FLOW_RESULTS)/5_eco_settled
 	touch $@
 
 # Fill, the final report, the final netlist and the GDS

@@ -77,6 +77,9 @@ place-9     detailed     -19.9     -513        not run   not run     --     23,8
 full-9      routed,      -1.3      -1.3        +0.8      0           0      24,967        full-9.rst
             ECO,                               at FF
             sign-off
+eco-2       routed,      +6.0      0           +0.8      0           0      24,967        eco-2.rst
+            flavour                            at FF
+            ECO
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -110,4 +113,6 @@ place-8 and place-9 are the RTL of b846acf on the old and the new outline.
 full-9's figures are sign-off's on the routed and extracted block (its
 sign-off run wrote runs/signoff.csv); its area is sign-off's cell area and
 the macros. Its first clock tree, with the stock balancing, was stopped in
-detailed routing and is described in full-9.rst and cts-4.rst.
+detailed routing and is described in full-9.rst and cts-4.rst. eco-2 is the reworked ECO stage on a copy of
+full-9's routed database; its figures are the stage's own summary, timed with
+the sign-off constraints one corner a session, and it was not signed off.
