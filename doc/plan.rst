@@ -415,7 +415,8 @@ the nets that global route put at 256 ps or more, the extracted slew was at
 most 1.10 times the estimate, so the margin covers them. Shorter nets rose
 more (at most 1.29 times among nets from 200 ps up), and a net left just
 under 256 ps that rose as much would end at 330 ps. The ECO stage's slew
-round is there for such a net.
+round is there for such a net. In full-10, with the margin, no pin was over
+the limit on the extracted block, and the worst read 300.5 ps.
 
 The routed block then goes through an ECO stage that only swaps cells between
 flavours of the same footprint, so nothing moves and no wire changes. It
@@ -431,4 +432,5 @@ hold swap is checked again in each fresh slow session. The stage ends with
 the worst setup, TNS, hold and the count of pins over the slew limit at SS
 and FF, read as sign-off reads them. On full-9's routed block it ended at
 +6.0 ps of setup at SS and +0.8 ps of hold at FF, where the earlier stage had
-left -1.3 ps at the register that its hold step had moved to RVT.
+left -1.3 ps at the register that its hold step had moved to RVT. In full-10
+it settled in two passes at +5.2 ps and +0.6 ps, which sign-off read alike.

@@ -80,6 +80,9 @@ full-9      routed,      -1.3      -1.3        +0.8      0           0      24,9
 eco-2       routed,      +6.0      0           +0.8      0           0      24,967        eco-2.rst
             flavour                            at FF
             ECO
+full-10     routed,      +5.2      0           +0.6      0           0      24,980        full-10.rst
+            ECO,                               at FF
+            sign-off
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -115,4 +118,7 @@ sign-off run wrote runs/signoff.csv); its area is sign-off's cell area and
 the macros. Its first clock tree, with the stock balancing, was stopped in
 detailed routing and is described in full-9.rst and cts-4.rst. eco-2 is the reworked ECO stage on a copy of
 full-9's routed database; its figures are the stage's own summary, timed with
-the sign-off constraints one corner a session, and it was not signed off.
+the sign-off constraints one corner a session, and it was not signed off. full-10's figures are sign-off's on the routed and
+extracted block, area as for full-9; its first sign-off run failed only on
+stale rows of signoff/pending, and the second, with them removed, wrote
+runs/signoff.csv.

@@ -1,16 +1,16 @@
 name,figure,value
 lacebark_cce,bench_pixels_per_cycle,16
 lacebark_cce,bench_row_latency_cycles,42
-lacebark_cce,cell_area_um2,10364.3
+lacebark_cce,cell_area_um2,10376.9
 lacebark_cce,core_area_um2,45486.1
 lacebark_cce,die_area_um2,47032.2
 lacebark_cce,excepted_endpoints,1150
 lacebark_cce,exceptions,13
-lacebark_cce,hold_slack_ns,0.000763
+lacebark_cce,hold_slack_ns,0.000601
 lacebark_cce,max_delays_ns,1
 lacebark_cce,period_ns,1
-lacebark_cce,power_mw,86.421
-lacebark_cce,setup_slack_ns,-0.001302
+lacebark_cce,power_mw,86.4593
+lacebark_cce,setup_slack_ns,0.005183
 lacebark_cce,synth_cells,56451
 lacebark_cce,timed_endpoints,57189
-lacebark_cce,wire_length_um,655190
+lacebark_cce,wire_length_um,655360

@@ -10,73 +10,65 @@ pixels a cycle east to the electron-counting block. It is one flat ASAP7 block a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed block of run `full-9` (see runs/README.rst), M3 to M6,
-with the sensor strip on the west edge, the four offset banks around the bank
-channel and the three row buffers east of them.
+The picture is the routed block of run `full-10` (see runs/README.rst), M3 to
+M6, with the sensor strip on the west edge, the four offset banks around the
+bank channel and the three row buffers east of them.
 
 ## Status
 
-The RTL was frozen again at commit b846acf (runs/rtl-freeze.rst): every
-compare-exchange level of the sort networks now takes a cycle, and the bank
-select of column correction no longer drives a 256-load tree ahead of the
-subtract. The trial netlist's placed slack now meets its target (core_clk
--19.9 ps against -50, place-9), and the outline was set again with the new
-RTL (274.320 x 171.450 um, 52.5% placed).
+The RTL was frozen at commit b846acf (runs/rtl-freeze.rst) on the outline
+274.320 x 171.450 um, now a goal of the specification's limits.
 
-Run full-9 (runs/full-9.rst) built the new RTL with `make signoff` from an
-empty build folder, synthesis to placement at commit c77de42 and the clock
-tree onwards at commit 4cbb19c, whose post-tree hook gives each SRAM clock a
-buffer of its own and takes the tree builder's delay buffers off the latest
-branches. Its sign-off run read SIGNOFF FAIL: 25 checks passed, clocks
-failed on three register clock pins at 61 to 67 ps of slew at TT against 60,
-and slack and electrical were open on rows that the ECO stage's misses had
-put in signoff/pending. The design is not signed off. Open, each in
-signoff/pending: setup at SS misses by 1.3 ps at one register, eight pins are
-up to 19.3 ps over the slew limit, three register clock pins are over the TT
-clock slew limit (all three on the routed block of full-9). core_clk insertion
-is now counted from the pin (333.9 ps, 361.2 ps from the input of the driving
-cell that the constraints put on it), and utilization is read on the placed
-database from which the outline was sized (52.5%, 55.3% routed), as doc/plan.rst
-states; both own checks pass on full-9 so read. The clock-tree, global-route
-and ECO changes that address the three routed misses have not yet been through
-a routed build. The figures below come from full-9 and its sign-off run unless
-a row names another run. Every slack that involves an SRAM rests on its typical-only
+Run full-10 (runs/full-10.rst) is `make signoff` of commit 77c3634. Its
+synthesis, floorplan and placement are full-9's, which make took as built
+because their inputs are unchanged, and every stage from the clock tree on
+ran through make. Every item on the design passed in its sign-off run, and the verdict read
+SIGNOFF FAIL only because signoff/pending still held the three rows of
+full-9's misses (slack, electrical, clocks), under which nothing failed any
+more. With those rows removed, the sign-off command run again on the same
+databases read SIGNOFF PASS (28 checks passed). The project's own checks all pass. The
+figures below come from full-10 and its sign-off run unless a row names
+another run. Every slack that involves an SRAM rests on its typical-only
 view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Pixels per cycle, workload | at least 16 | 16.0 | bench `+test=workload` |
-| Row latency, last pixel west to first word east | at most 48 cycles | 42 | bench `+test=workload` on b846acf |
-| Line and branch coverage by the bench | 90% each | 99.6% lines, 99.3% branches | `make coverage` on b846acf (rtl-freeze.rst) |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | mutants-3, on b846acf |
+| Row latency, last pixel west to first word east | at most 48 cycles | 42 | bench `+test=workload` |
+| Line and branch coverage by the bench | 90% each | 99.6% lines, 99.3% branches | full-10, sign-off |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | full-10, sign-off (survivors in mutants-3) |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -19.9 ps (TNS -0.5 ns), rx_clk +93.3 ps | place-9 |
-| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | -1.3 ps at SS at one endpoint (-14.5 ps before the ECO stage); open | full-9, sign-off |
-| Hold at SS, TT and FF, both modes | no negative slack | met (+0.8 ps at FF) | full-9, sign-off |
-| core_clk insertion from the pin, skew | 350 ps, 80 ps | 333.9 ps (361.2 ps from the driving cell's input), 62.6 ps | full-9, own check on the extracted block |
-| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 187.6 ps, 0.5 ps, 15.7 ps; FF 95.2 ps, 0.6 ps, 13.7 ps | full-9, own check on the extracted block |
-| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-9, sign-off |
-| SLVT share of cells | at most 32% | 12.8% | full-9 |
-| Utilization (placed), aspect | 53%, 1.6 to 1 | 52.5% placed (55.3% routed); 274.3 x 171.5 um | full-9, place-9 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-9, sign-off |
-| Slew and port buffers | Liberty and SDC limits | 8 pins over at SS, worst 339.3 ps against 320; every port buffered | full-9, sign-off |
-| Clock slew at TT | 60 ps | 67.4 ps worst, 3 pins over | full-9, sign-off |
-| Static IR per rail | 3% | 1.56% (10.9 mV) in sign-off at the workload's 86.4 mW, fed at the M9 pins | full-9, sign-off |
+| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | +5.2 ps at SS, +120.7 ps at TT, +173.3 ps at FF (func); shift +565.0 ps at SS | full-10, sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | +5.0 ps at SS, +2.4 ps at TT, +0.6 ps at FF | full-10, sign-off |
+| core_clk insertion from the pin, skew | 350 ps, 80 ps | 333.1 ps (360.3 ps from the driving cell's input), 63.6 ps | full-10, own check on the extracted block |
+| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 189.1 ps, 0.5 ps, 16.6 ps; FF 96.2 ps, 0.5 ps, 14.4 ps | full-10, own check on the extracted block |
+| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-10, sign-off |
+| SLVT share of cells | at most 32% | 12.7% | full-10 |
+| Utilization (placed), aspect | 53%, 1.6 to 1 | 52.5% placed (55.3% routed); 274.3 x 171.5 um | full-10 |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-10, sign-off |
+| Slew and port buffers | Liberty and SDC limits | worst 300.5 ps at SS against 320; every port buffered | full-10, sign-off |
+| Clock slew at TT | 60 ps | 50.7 ps worst | full-10, sign-off |
+| Static IR per rail | 3% | 1.55% (10.9 mV) in sign-off at the workload's 86.5 mW, fed at the M9 pins | full-10, sign-off |
 
 Closed: the specification, the reference model, the frozen RTL, the
 self-checking bench with its mutant and coverage scores (both in CI), the
 constraints of both modes, scan stitching with its CI check, the floorplan and
 scan targets, the placed slack of the trial netlist (place-9, in CI by `make
-placed-timing`), the rx_clk capture tree (insertion and skew on every lane at
-SS and FF, routed) and its port-register window, hold in both modes at every
-corner, core_clk skew, the clock-domain crossings, static IR drop, DRC and
-LVS, the flow from synthesis to the GDS through make with an ECO stage on the
-routed block, and the hand-off views (LEF abstract and a Liberty model at each
-corner, one corner a session, by `make views`), core_clk insertion from the
-pin and utilization on the placed database, each on full-9. Open, each in
-signoff/pending: setup at SS (-1.3 ps), slew (8 pins) and TT clock slew (3
-pins). The project's own checks (`make own-checks`, `make placed-timing` and
-the clock-slew check of the clock-tree stage) were each seen to fail on a bad
-input. On full-9 all five own checks pass.
+placed-timing`), setup and hold in both modes at every corner, slew and clock
+slew, the rx_clk capture tree and its port-register window, core_clk
+insertion from the pin and skew, utilization on the placed database, the
+clock-domain crossings, static IR drop, DRC and LVS, the flow from synthesis
+to the GDS through make with an ECO stage on the routed block, and the
+hand-off views (LEF abstract and a Liberty model at each corner, one corner a
+session, by `make views`), each on full-10. signoff/pending is empty and has
+been removed. The project's own checks (`make own-checks`, `make
+placed-timing` and the clock-slew check of the clock-tree stage) were each
+seen to fail on a bad input.
+
+Still open, and not targets of the specification: the margins are thin
+(+0.6 ps of hold at FF and +5.2 ps of setup at SS), 3,921 of the 4,490 hold
+buffers of full-9 carry more than 40 ps of hold slack at sign-off (doc/plan.rst,
+Repair margins), and detailed routing takes three to three and a half hours.
 
 ## Building and testing
 
@@ -97,10 +89,10 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 | `make early` | `signoff run --early` on the placed database |
 | `make check-chains` | the 16 scan chains of the placed database |
 | `make placed-timing` | setup slack of core_clk and rx_clk at SS on the placed database, clocks ideal, against -50 ps |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow on to the GDS; `eco` swaps cell flavours on the routed block |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow on to the GDS; `cts` ends with the clock-slew check at TT, and `eco` swaps cell flavours on the routed block |
 | `make views` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty model per corner in build/views |
 | `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks |
-| `make own-checks` | core_clk insertion and skew, per-lane rx_clk arrivals and capture slack at SS and FF, utilization, aspect and SLVT share, the four-state reset simulation and the scan shift simulation |
+| `make own-checks` | core_clk insertion (from the pin, and from the driving cell's input) and skew, per-lane rx_clk arrivals and capture slack at SS and FF, utilization (placed, with the routed figure), aspect and SLVT share, the four-state reset simulation and the scan shift simulation |
 
 The project needs these tools as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform
