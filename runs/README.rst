@@ -80,6 +80,8 @@ full-9      routed,      -1.3      -1.3        +0.8      0           0      24,9
 eco-2       routed,      +6.0      0           +0.8      0           0      24,967        eco-2.rst
             flavour                            at FF
             ECO
+drift-1     study on     --        --          --        --          --     --            drift-1.rst
+            full-9
 full-10     routed,      +5.2      0           +0.6      0           0      24,980        full-10.rst
             ECO,                               at FF
             sign-off

@@ -8,7 +8,8 @@ register clock pin at TT before routing; a 20% slew margin on the repair after
 global route; and the ECO stage of eco-2. Synthesis, floorplan and placement
 are full-9's (their stage keys are unchanged, so ``make`` took them as built),
 and every stage from the clock tree on ran through make at the thread counts
-that flow/flow.mk pins.
+that flow/flow.mk pins. The margins and bounds come from the study of
+full-9 in drift-1.rst.
 
 Clock tree
 ----------

@@ -27,14 +27,16 @@ SIGNOFF FAIL only because signoff/pending still held the three rows of
 full-9's misses (slack, electrical, clocks), under which nothing failed any
 more. With those rows removed, the sign-off command run again on the same
 databases read SIGNOFF PASS (28 checks passed). The project's own checks all pass. The
-figures below come from full-10 and its sign-off run unless a row names
-another run. Every slack that involves an SRAM rests on its typical-only
+figures below come from full-10 and its second sign-off run, on the RTL of
+b846acf with the flow of commit 77c3634 (synthesis to placement at commit
+c77de42, whose stage keys 77c3634 shares), unless a row names another run.
+place-9 ran at commit c77de42, and the records of older runs name theirs. Every slack that involves an SRAM rests on its typical-only
 view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixels per cycle, workload | at least 16 | 16.0 | bench `+test=workload` |
-| Row latency, last pixel west to first word east | at most 48 cycles | 42 | bench `+test=workload` |
+| Pixels per cycle, workload | at least 16 | 16.0 | full-10, sign-off (bench `+test=workload`) |
+| Row latency, last pixel west to first word east | at most 48 cycles | 42 | full-10, sign-off (bench `+test=workload`) |
 | Line and branch coverage by the bench | 90% each | 99.6% lines, 99.3% branches | full-10, sign-off |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | full-10, sign-off (survivors in mutants-3) |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -19.9 ps (TNS -0.5 ns), rx_clk +93.3 ps | place-9 |
