@@ -8,10 +8,11 @@ FLOW_WORK ?= build/flow
 # Thread counts are pinned, since a stage repeats exactly only at a fixed
 # count: placement and what comes before it at 6, the clock tree, global
 # route, ECO and finishing at 8 (the counts that built full-6), and detailed
-# routing at 14, which is most of a build's time.
+# routing at 12, which is most of a build's time: full-8 routed in 2 h 29 min
+# at 12, full-9 in 2 h 53 min at 14, and 12 leaves cores for other work.
 NUM_CORES ?= 6
 LATE_CORES ?= 8
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 12
 
 FLOW_CONFIG := $(abspath flow/config.mk)
 FLOW_STAMPS := $(FLOW_WORK)/stamps
