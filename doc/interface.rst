@@ -5,7 +5,7 @@ Lacebark-CCE takes 16 lanes of 12-bit pixels from the sensor PHY on the west
 edge, removes column offsets and row banding, and sends 16 corrected pixels a
 cycle to the electron-counting block on the east edge. This document gives what
 is seen at the ports and registers, in enough detail to build a testbench from.
-The internal design is in the plan (doc/plan.rst).
+The internal design is given in the Lacebark-CCE design plan, section Units.
 
 Number formats
 --------------
@@ -124,6 +124,8 @@ Rows are handled as follows.
   buffer that it needs is still being read out, the row is dropped whole: it
   still updates the offsets but none of its words is sent, DROPPED_ROW_COUNT
   increments and STATUS.ROW_OVERRUN is set.
+* A row cut short by rx_rst_n, by a lost word (FIFO_OVERFLOW) or by the frame
+  timeout is not sent. The offset updates of the words it had delivered stay.
 * A row code (0x800 or 0x900) with no open frame is ignored.
 * A shielded row after an image row of the same frame is a sync error. The row
   is ignored and the frame stays open.
@@ -133,8 +135,9 @@ Every sync error sets STATUS.SYNC_ERROR and increments SYNC_ERROR_COUNT.
 
 out_row gives each sent row's position in its frame: the number of code windows
 of the frame before this row, counting its shielded rows, image rows, and rows
-lost to sync errors or overruns. The frame-start row is row 0. The count wraps
-at 8192. A sink can therefore place every row even when rows are dropped.
+lost to sync errors, overruns or lost words. The frame-start row is row 0. The
+count wraps at 8192. A sink can therefore place every row even when rows are
+dropped.
 
 out_frame_start is set on the first word of the first image row that is sent
 in the frame, which is not always the frame's first image row.
@@ -147,9 +150,16 @@ A frame also closes, with a sync error and without out_frame_end, on any of:
 
 * a frame-start code while it is open (the new frame then opens if ENABLE is 1);
 * rx_rst_n;
-* FRAME_TIMEOUT x 256 core_clk cycles with no code window. The timer runs
-  through a row's words, so a value below 2 is shorter than a row period and
-  closes every frame in its first row.
+* the frame timeout, when no code window comes within FRAME_TIMEOUT x 256 + 1
+  core_clk cycles of the previous one.
+
+Every code window restarts the timer, a sync-error window as well as a row
+code, and the timer runs on through a row's words. FRAME_TIMEOUT x 256 must
+therefore exceed the longest spacing of code windows in a frame, blanking and
+the frame-end code included. For example, at FRAME_TIMEOUT 2 (513 cycles) rows
+272 cycles apart keep the frame open. A row code 548 cycles after the previous
+one finds the frame closed and is ignored, unless a sync-error window came
+between them. Values below 2 are covered under Known limitations.
 
 A code 0xA00 with no open frame is ignored. Clearing CTRL.ENABLE lets the open
 frame run to its end, and no new frame opens. Setting it takes effect at the
@@ -182,13 +192,14 @@ UPDATE_WEIGHTS.SHIELDED_SHIFT in shielded rows and IMAGE_SHIFT in image rows.
 Because 0 <= r < 2^w, the step never goes past 16 p, so o_new always lies
 between o and 16 p and needs no clamp. ROW_SEQUENCE is a 16-bit count, cleared
 by core_rst_n, that increments at the end of every row of an open frame that
-reaches the column correction (shielded, image or dropped by an overrun, and a
-row cut short by rx_rst_n or a lost word). Because r runs through every value from 0 to
-2^w - 1 over 2^w rows, the mean step is d / 2^w with no dead band, and a column
-with a constant input settles at exactly 16 p. For example, with w = 6, o = 1600
-and p = 101, d = 16 and the offset rises by one LSB in 16 rows of every 64 until
-it reaches 1616. An update is written back before the same column is read in
-the next row.
+has delivered its first word to the column correction. Shielded rows, image
+rows, rows dropped by an overrun and rows cut short all count. A row lost
+before its first word, such as one whose code window was a sync error, does
+not. Because r runs through every value from 0 to 2^w - 1 over 2^w rows, the
+mean step is d / 2^w with no dead band, and a column with a constant input
+settles at exactly 16 p. For example, with w = 6, o = 1600 and p = 101, d = 16
+and the offset rises by one LSB in 16 rows of every 64 until it reaches 1616.
+An update is written back before the same column is read in the next row.
 
 **Segment statistic.** A segment is 16 consecutive words (256 columns), so a
 row has 16 segments. Each word of a sent image row is split into two trim
@@ -208,8 +219,10 @@ are summed.
 
 **Row banding.** With m nonempty segments, sort their means in ascending order
 and take a = rank (m - 1) div 2 and b = rank m div 2. The median is
-(a + b) >>> 1. When m is 0 the median is 0 and EMPTY_ROW_COUNT increments.
-If the frame's BANDING_ENABLE is 0 the median is taken as 0.
+(a + b) >>> 1. When m is 0 the median is 0 and EMPTY_ROW_COUNT increments,
+whatever BANDING_ENABLE is. Only sent rows are counted, so a row dropped by an
+overrun or cut short is never an empty row. If the frame's BANDING_ENABLE is 0
+the median is taken as 0.
 
 **Output pixel.** out = clamp(corrected - median, -32768, 32767).
 
@@ -243,7 +256,8 @@ rx_rst_n      Clears the sensor port. The core drops the row in progress (its
               offset updates so far stay), and an open frame closes with a sync
               error. Rows already complete in the row buffers are still sent.
               After the reset the lanes search for a preamble, and the engine
-              waits for a frame-start code.
+              waits for a frame-start code (see Known limitations for a reset
+              that ends in mid-row).
 core_rst_n    Clears the core: registers to their reset values, counters and
               STATUS to 0, every row in flight. out_valid is 0 from the third
               core_clk edge after the pin falls until a new row is ready. While
@@ -273,6 +287,13 @@ nothing, without error. apb_pslverr is set, with apb_prdata 0, in these cases:
 * an OFFSET access unless CTRL.ENABLE is 0 and STATUS.IDLE is 1 when the core
   handles it. The access then changes nothing.
 
+A write that core_rst_n interrupts may already have been carried out, which
+APB allows (AMBA APB Protocol Specification, section Error response). A
+register written that way goes back to its reset value with the rest of the
+core. An OFFSET word keeps the new value, because the table keeps its contents
+through the reset, so firmware writes the word again after a PSLVERR that a
+core reset caused.
+
 Registers
 ---------
 
@@ -290,7 +311,7 @@ Offset         Name               Access  Contents
 0x028          HIT_COUNT          RO      hits in sent image rows
 0x02C          SYNC_ERROR_COUNT   RO      sync errors
 0x030          DROPPED_ROW_COUNT  RO      image rows dropped by ROW_OVERRUN
-0x034          EMPTY_ROW_COUNT    RO      rows whose median had no nonempty segment
+0x034          EMPTY_ROW_COUNT    RO      sent image rows with no nonempty segment
 0x2000-0x3FFC  OFFSET             RW      word w: column 2w in [15:0], column 2w+1 in [31:16]
 =============  =================  ======  ================================================
 
@@ -344,5 +365,28 @@ Stall and a row overrun                          the stalled beat is held; the n
                                                  dropped whole
 Table write                                      read-modify-write of one offset-bank word,
                                                  finished before the access ends
+Table write and core_rst_n                       PSLVERR, the word holds the old or the new
+                                                 value
 Each reset in mid-transfer                       see Resets
 ===============================================  ==========================================
+
+Known limitations
+-----------------
+
+**FRAME_TIMEOUT of 0 or 1.** Both values give a timeout of 257 cycles, which
+is shorter than the least spacing of two row codes (272 cycles). Every frame
+then closes with a sync error in the blanking after its first row. That row is
+sent if it is an image row, without out_frame_end, and the rest of the frame
+is ignored, so FRAME_COUNT does not count it. When rx_clk is slower than
+core_clk the first row's words come with gaps, and the timeout can cut that row
+short as well. Firmware must write 2 or more, and enough to cover the sensor's
+longest spacing of code windows.
+
+**Preamble in the pixel words after rx_rst_n.** When rx_rst_n ends while the
+sensor is sending a row, the lanes search the rest of that row for a preamble.
+If one lane's pixel words happen to hold 0xFFF, 0x000, 0x000, that lane takes
+the next word as a code word. The window is a sync error, counted even with no
+frame open, and every lane then skips 259 words. A frame-start code that comes
+during the skip is missed, and so is its whole frame. To avoid this, release
+rx_rst_n only while the sensor sends no row, or have the sensor send its next
+frame-start code at least 520 rx_clk cycles after rx_rst_n rises.

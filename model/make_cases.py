@@ -352,6 +352,7 @@ def check_link(stream):
             continue
         if isinstance(record, model.Gap):
             gap += record.cycles
+            engine.elapse(record.cycles)
             continue
 
         code = record

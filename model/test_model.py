@@ -245,6 +245,104 @@ def test_frame_start_while_open():
     assert engine.counters.frames == 1 and engine.counters.sync_errors == 1
 
 
+def marks(engine):
+    return [(r.number, r.frame_start, r.frame_end) for r in engine.rows]
+
+
+def test_frame_timeout_below_2_ends_the_frame_after_its_first_row():
+    for timeout in (0, 1, 2):
+        engine = model.Engine()
+        engine.registers = model.Settings(frame_timeout=timeout)
+        engine.window(row(0xC00))
+        engine.window(row(0x800))
+        engine.window(row(0x800))
+        engine.window(code(0xA00))
+        if timeout < 2:
+            assert marks(engine) == [(0, True, False)]
+            assert engine.counters.frames == 0 and engine.counters.sync_errors == 1
+        else:
+            assert marks(engine) == [(0, True, False), (1, False, False), (2, False, True)]
+            assert engine.counters.frames == 1 and engine.counters.sync_errors == 0
+    assert model.timeout_cycles(0) == model.timeout_cycles(1) == 257
+
+
+def test_bad_window_restarts_the_timeout():
+    # 548 cycles from the row code to the next, against 513 at FRAME_TIMEOUT 2
+    for bad in (True, False):
+        engine = model.Engine()
+        engine.registers = model.Settings(frame_timeout=2)
+        engine.window(row(0xD00))
+        engine.window(row(0x800))
+        if bad:
+            engine.window(code(0x700))
+            engine.elapse(260)
+        else:
+            engine.elapse(276)
+        engine.window(row(0x800))
+        engine.window(code(0xA00))
+        assert engine.counters.sync_errors == 1
+        if bad:
+            assert marks(engine) == [(1, True, False), (3, False, True)] and engine.counters.frames == 1
+        else:
+            assert marks(engine) == [(1, True, False)] and engine.counters.frames == 0
+
+
+def test_cut_rows_step_row_sequence():
+    for cut in model.CUTS:
+        engine = model.Engine([1600] * model.COLUMNS)
+        engine.registers = model.Settings(clip_limit=0xFFFF, shielded_shift=0, image_shift=0)
+        engine.window(row(0xD00))
+        event = engine.window(row(0x800, pixel=110), cut=cut, taken=100)
+        assert event.kind == "cut" and event.number == 1
+        assert engine.row_sequence == 2 and engine.counters.sync_errors == 1
+        assert engine.offsets[1599] == 1760 and engine.offsets[1600] == 1600
+        engine.window(row(0x800))
+        engine.window(code(0xA00))
+        if cut == "lost word":
+            assert marks(engine) == [(2, True, True)] and engine.frame is None
+        else:
+            assert engine.rows == [] and engine.counters.frames == 0
+
+    # a row cut before its first word reaches the core leaves the count
+    engine = model.Engine()
+    engine.window(row(0xD00), cut="rx_rst_n", taken=0)
+    assert engine.row_sequence == 0 and engine.frame is None
+
+    # rx_rst_n between rows closes the frame, and the next frame start is seen at once
+    engine.window(row(0xD00))
+    engine.rx_reset()
+    assert engine.frame is None and engine.counters.sync_errors == 2
+    engine.window(row(0xD00))
+    assert engine.frame is not None
+
+
+def test_empty_rows_counted_only_when_sent():
+    engine = model.Engine([1600] * model.COLUMNS, overrun=lambda frame, number: number == 1)
+    engine.registers = model.Settings(hit_threshold=0x8000, banding_enable=False)
+    engine.window(row(0xC00, pixel=90))
+    engine.window(row(0x800, pixel=90))
+    engine.window(row(0x800, pixel=90))
+    engine.window(code(0xA00))
+    assert [r.number for r in engine.rows] == [0, 2]
+    assert engine.counters.empty_rows == 2 and engine.counters.dropped_rows == 1
+
+
+def test_preamble_after_rx_reset_hides_a_frame_start():
+    engine = model.Engine()
+    engine.window(row(0xD00))
+    engine.window(row(0x800), cut="rx_rst_n", taken=100)
+    spurious = engine.window(code(0x123, spoiled=0xFFFE, lanes=(0x123,) + (0,) * 15))
+    assert spurious.kind == "sync error" and spurious.number is None
+    assert engine.window(row(0xD00)).kind == "unseen"
+    assert engine.window(row(0x800)).kind == "ignored"
+    engine.window(code(0xA00))
+    engine.window(row(0xD00))
+    engine.window(row(0x800))
+    engine.window(code(0xA00))
+    assert marks(engine) == [(1, True, True)]
+    assert engine.counters.sync_errors == 2 and engine.counters.frames == 1
+
+
 def test_link_check_rejects_bad_stimulus():
     good = [START, row(0xD00), row(0x800), code(0xA00, spoiled=1), model.Gap(300), START, row(0xD00), code(0xA00)]
     make_cases.check_link(good)

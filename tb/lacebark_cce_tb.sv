@@ -40,6 +40,11 @@ module lacebark_cce_tb;
   localparam int WINDOW_GOOD = 1;
   localparam int WINDOW_BAD = 2;
 
+  // rows cut short after their first word has reached the core
+  localparam int CUT_NONE = 0;
+  localparam int CUT_KEEP = 1;
+  localparam int CUT_CLOSE = 2;
+
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_FIXED = 2;
@@ -200,6 +205,7 @@ module lacebark_cce_tb;
     int tag;
     real period;
     bit bad;
+    int cut;
   } window_t;
 
   window_t link_queue [$];
@@ -320,6 +326,7 @@ module lacebark_cce_tb;
     int row;
     bit frame_end;
     bit optional;
+    bit empty;
     int hits;
     int tag;
     int beats;
@@ -349,6 +356,7 @@ module lacebark_cce_tb;
   int rows_dropped_total = 0;
   int optional_rows_lost = 0;
   int frame_ends_dropped = 0;
+  int empty_rows_dropped = 0;
   longint beats_seen_total = 0;
   int longest_row_cycles = 0;
   int largest_latency = 0;
@@ -403,10 +411,7 @@ module lacebark_cce_tb;
       if (entry.optional) begin
         optional_rows_lost++;
       end else if (drops_allowed) begin
-        rows_dropped++;
-        rows_dropped_total++;
-        expect_overrun = 1'b1;
-        if (entry.frame_end) frame_ends_dropped++;
+        drop_row(entry);
       end else begin
         report_error($sformatf("row with out_row %0d was not received (next received: out_row %0d, out_frame_start %0d)",
                                entry.row, row, frame_start));
@@ -904,6 +909,18 @@ module lacebark_cce_tb;
     ref_sync_flag = 1'b1;
   endfunction
 
+  // A dropped row never reaches the median, so it is not an empty row either
+  function automatic void drop_row(expected_row_t entry);
+    rows_dropped++;
+    rows_dropped_total++;
+    expect_overrun = 1'b1;
+    if (entry.frame_end) frame_ends_dropped++;
+    if (entry.empty) begin
+      ref_empty_count--;
+      empty_rows_dropped++;
+    end
+  endfunction
+
   // a frame that an rx reset, a timeout or a new frame start closes
   function automatic void ref_close_with_error();
     if (ref_frame_open) begin
@@ -980,6 +997,7 @@ module lacebark_cce_tb;
     entry.row = row & 32'h1FFF;
     entry.frame_end = 1'b0;
     entry.optional = 1'b0;
+    entry.empty = empty;
     entry.hits = hits_in_row;
     entry.tag = tag;
     entry.beats = expected_beats.size();
@@ -994,19 +1012,36 @@ module lacebark_cce_tb;
     else expected_queue.push_back(ref_last_row_index);
   endfunction
 
-  function automatic void ref_frame_row(bit image, int first_word, int tag);
+  // A row cut short once its first word has reached the core steps ROW_SEQUENCE like a whole row. Its
+  // offset updates so far stay, so the stimulus holds UPDATE_ENABLE at 0 to keep the offsets known.
+  function automatic void ref_cut_row();
+    if (ref_frame.update_enable) ref_offsets_known = 1'b0;
+    ref_sequence = (ref_sequence + 1) & 32'hFFFF;
+  endfunction
+
+  function automatic void ref_frame_row(bit image, int first_word, int tag, int cut);
+    if (cut != CUT_NONE) begin
+      ref_cut_row();
+      ref_windows_in_frame++;
+      if (image) ref_frame_image_seen = 1'b1;
+      ref_last_sent_image = 1'b0;
+      if (cut == CUT_CLOSE) ref_close_with_error();
+      else ref_sync_error();
+      return;
+    end
     ref_row(image, first_word, ref_windows_in_frame, tag);
     ref_windows_in_frame++;
     if (image) ref_frame_image_seen = 1'b1;
     ref_last_sent_image = image;
   endfunction
 
-  function automatic void ref_window(int kind, int code, int first_word, int tag);
+  function automatic void ref_window(int kind, int code, int first_word, int tag, int cut);
     int nibble;
     if (kind == WINDOW_NONE) return;
     if (kind == WINDOW_BAD) begin
       ref_sync_error();
       if (ref_frame_open) ref_windows_in_frame++;
+      if (ref_frame_open && cut != CUT_NONE) ref_cut_row();
       ref_last_sent_image = 1'b0;
       return;
     end
@@ -1021,7 +1056,7 @@ module lacebark_cce_tb;
       ref_windows_in_frame = 0;
       ref_frame_image_seen = 1'b0;
       ref_last_sent_image = 1'b0;
-      ref_frame_row(nibble == 12, first_word, tag);
+      ref_frame_row(nibble == 12, first_word, tag, cut);
     end else if (nibble == 8 || nibble == 9) begin
       if (!ref_frame_open) return;
       if (nibble == 9 && ref_frame_image_seen) begin
@@ -1030,7 +1065,7 @@ module lacebark_cce_tb;
         ref_last_sent_image = 1'b0;
         return;
       end
-      ref_frame_row(nibble == 8, first_word, tag);
+      ref_frame_row(nibble == 8, first_word, tag, cut);
     end else if (nibble == 10) begin
       if (!ref_frame_open) return;
       ref_frame_count++;
@@ -1078,7 +1113,7 @@ module lacebark_cce_tb;
     int code;
     int kind;
     kind = classify_window(window, code);
-    ref_window(kind, code, window.first_word, window.tag);
+    ref_window(kind, code, window.first_word, window.tag, window.cut);
   endfunction
 
   // own stimulus
@@ -1159,6 +1194,7 @@ module lacebark_cce_tb;
     window.tag = next_tag;
     window.period = 0.0;
     window.bad = 1'b0;
+    window.cut = CUT_NONE;
     return window;
   endfunction
 
@@ -1307,10 +1343,7 @@ module lacebark_cce_tb;
       if (expected_store[index].optional) begin
         optional_rows_lost++;
       end else if (drops_allowed) begin
-        rows_dropped++;
-        rows_dropped_total++;
-        expect_overrun = 1'b1;
-        if (expected_store[index].frame_end) frame_ends_dropped++;
+        drop_row(expected_store[index]);
       end else begin
         report_error($sformatf("%s: row with out_row %0d was never received", where, expected_store[index].row));
       end
@@ -1513,6 +1546,7 @@ module lacebark_cce_tb;
         entry.row = int'(record[12:0]);
         entry.frame_end = record[17];
         entry.optional = 1'b0;
+        entry.empty = 1'b0;
         entry.hits = 0;
         entry.tag = 0;
         entry.beats = expected_beats.size();
@@ -1580,6 +1614,7 @@ module lacebark_cce_tb;
         return;
       end
       expected_store[file_rows[i]].hits = staged.hits;
+      expected_store[file_rows[i]].empty = staged.empty;
       expected_store[file_rows[i]].tag = staged.tag;
       hits += staged.hits;
     end
@@ -1882,7 +1917,14 @@ module lacebark_cce_tb;
     void'(send_row(CODE_START_SHIELDED, 0));
     void'(send_row(CODE_IMAGE, 2));
     stalled_row_tag = send_row(CODE_IMAGE, 2);
-    for (int r = 0; r < 5; r++) void'(send_row(CODE_IMAGE, 2));
+    for (int r = 0; r < 5; r++) begin
+      if (r % 2 == 0) begin
+        stimulus.flat_row(2500);
+        void'(send_window(new_window(CODE_IMAGE, store_words())));
+      end else begin
+        void'(send_row(CODE_IMAGE, 2));
+      end
+    end
     send_end();
     send_frame(1, 7, 2);
     wait_link_word(stalled_row_tag, 0);
@@ -1893,8 +1935,9 @@ module lacebark_cce_tb;
     wait (sink_extra_rows == 0);
     wait_done("overrun long stall");
     if (frame_ends_dropped == 0) report_error("overrun: no frame lost its last row");
-    note($sformatf("overrun: a 2500-cycle stall dropped %0d rows, %0d of them the last row of a frame (no out_frame_end)",
-                   rows_dropped - drops_before, frame_ends_dropped));
+    if (empty_rows_dropped == 0) report_error("testbench: the long stall dropped no empty row");
+    note($sformatf("overrun: a 2500-cycle stall dropped %0d rows, %0d of them the last row of a frame (no out_frame_end) and %0d empty rows (not counted in EMPTY_ROW_COUNT)",
+                   rows_dropped - drops_before, frame_ends_dropped, empty_rows_dropped));
 
     // recovery, with no drop allowed
     drops_allowed = 1'b0;
@@ -1986,7 +2029,8 @@ module lacebark_cce_tb;
     expect_register(REG_OFFSET + 14'(400), 32'h1234_0567, "sync_errors: OFFSET word 100");
     note($sformatf("sync_errors: spoiled frame-end code, frame closed by the timeout after about %0d cycles, no out_frame_end, IDLE reached, OFFSET access works", cycles));
 
-    // FIFO overflow from an rx_clk far too fast, with the offsets held
+    // FIFO overflow from an rx_clk far too fast, with the offsets held. The row has started when it loses a
+    // word, so ROW_SEQUENCE steps, and the frames after it check the count through their dithered updates.
     s = normal_settings();
     s.update_enable = 1'b0;
     apply_settings(s, 1'b1);
@@ -1995,6 +2039,7 @@ module lacebark_cce_tb;
     window = new_window(CODE_IMAGE, scene_row(2));
     window.period = 0.7;
     window.bad = 1'b1;
+    window.cut = CUT_KEEP;
     void'(send_window(window));
     window = new_window(CODE_IMAGE, scene_row(2));
     window.period = 1.0;
@@ -2002,7 +2047,6 @@ module lacebark_cce_tb;
     send_end();
     expect_fifo_overflow = 1'b1;
     wait_done("sync_errors FIFO overflow");
-    ref_sequence_known = 1'b0;
     check_counters("sync_errors FIFO overflow");
     reg_write(REG_STATUS, STATUS_FIFO_OVERFLOW);
     expect_register(REG_STATUS, STATUS_IDLE | STATUS_SYNC_ERROR, "sync_errors: W1C of FIFO_OVERFLOW alone");
@@ -2014,27 +2058,65 @@ module lacebark_cce_tb;
     ref_sync_flag = 1'b0;
     note("sync_errors: a FIFO overflow drops its row as a sync error and sets FIFO_OVERFLOW; the next row is exact; W1C per flag");
 
-    // A FRAME_TIMEOUT of 0 acts as 1. That is shorter than a row, so the frame is left with its
-    // shielded start row only and the offsets are not known afterwards.
-    s = frame_settings();
-    s.frame_timeout = 0;
-    apply_settings(s, 1'b1);
-    bad_tag = send_row(CODE_START_SHIELDED, 0);
-    wait_link_word(bad_tag, 3);
-    bad_time = $realtime;
-    do begin
-      reg_read(REG_STATUS, status);
-    end while (status[1] && $realtime - bad_time < 5000.0);
-    cycles = cycles_between(bad_time, $realtime);
-    if (status[1] || cycles < 200 || cycles > 256 + 272 + 400) begin
-      report_error($sformatf("sync_errors: with FRAME_TIMEOUT 0 the frame closed %0d cycles after its start code", cycles));
+    // FRAME_TIMEOUT 0 acts as 1. Its 257 cycles from the frame-start code end the frame in the blanking after
+    // its first row, which is sent without out_frame_end, and the rest of the frame is ignored. At 2 the frame
+    // runs to its end code.
+    for (int timeout = 0; timeout <= 2; timeout++) begin
+      s = frame_settings();
+      s.frame_timeout = timeout;
+      apply_settings(s, 1'b1);
+      clear_counters();
+      window = new_window(CODE_START_IMAGE, scene_row(2));
+      window.gap = 150;
+      void'(send_window(window));
+      settle();
+      if (timeout < 2) ref_close_with_error();
+      void'(send_row(CODE_IMAGE, 2));
+      void'(send_row(CODE_IMAGE, 2));
+      send_end();
+      wait_done($sformatf("sync_errors FRAME_TIMEOUT %0d", timeout));
+      check_counters($sformatf("sync_errors FRAME_TIMEOUT %0d", timeout));
     end
-    ref_close_with_error();
-    ref_offsets_known = 1'b0;
-    apply_settings(s, 1'b0);
-    wait_done("sync_errors timeout of 0");
-    check_counters("sync_errors timeout of 0");
-    note($sformatf("sync_errors: with FRAME_TIMEOUT 0 a frame with no further code window closes %0d cycles after its start code", cycles));
+
+    // At FRAME_TIMEOUT 1 a first row whose words come with gaps is cut by the timeout. It still steps
+    // ROW_SEQUENCE, which the next frames check.
+    s = frame_settings();
+    s.frame_timeout = 1;
+    s.update_enable = 1'b0;
+    apply_settings(s, 1'b1);
+    clear_counters();
+    window = new_window(CODE_START_IMAGE, scene_row(2));
+    window.gap = 150;
+    window.period = 1.1;
+    window.cut = CUT_CLOSE;
+    void'(send_window(window));
+    window = new_window(CODE_IMAGE, scene_row(2));
+    window.period = 1.0;
+    void'(send_window(window));
+    send_end();
+    wait_done("sync_errors first row cut by FRAME_TIMEOUT 1");
+    check_counters("sync_errors first row cut by FRAME_TIMEOUT 1");
+
+    // Every code window restarts the timer, a bad one too. At FRAME_TIMEOUT 2 (513 cycles) a row code 548
+    // cycles after the previous row code is taken only when a bad window came 272 cycles after that code.
+    s = frame_settings();
+    s.frame_timeout = 2;
+    apply_settings(s, 1'b1);
+    for (int bad = 1; bad >= 0; bad--) begin
+      clear_counters();
+      void'(send_row(CODE_START_SHIELDED, 0));
+      void'(send_row(CODE_IMAGE, 2));
+      if (bad) void'(send_window(new_window(32'h700, -1)));
+      settle();
+      if (!bad) ref_close_with_error();
+      window = new_window(CODE_IMAGE, scene_row(2));
+      window.gap = bad ? 260 : 276;
+      void'(send_window(window));
+      send_end();
+      wait_done(bad ? "sync_errors timer with a bad window" : "sync_errors timer without a bad window");
+      check_counters(bad ? "sync_errors timer with a bad window" : "sync_errors timer without a bad window");
+    end
+    note("sync_errors: at FRAME_TIMEOUT 2 a bad window restarts the timer and keeps the frame open; without it the frame closes and its last row is ignored");
 
     // shielded rows in several orders, each one after an image row being a sync error
     apply_settings(frame_settings(), 1'b1);
@@ -2231,6 +2313,19 @@ module lacebark_cce_tb;
     wait_done("apb counters frame");
     check_counters("apb counters");
     if (ref_empty_count != 1 || ref_sync_count != 1) report_error("testbench: the counters frame should give one empty row and one sync error");
+
+    // an empty row counts with BANDING_ENABLE 0 too
+    s.banding_enable = 1'b0;
+    apply_settings(s, 1'b1);
+    void'(send_row(CODE_START_SHIELDED, 0));
+    stimulus.flat_row(2500);
+    void'(send_window(new_window(CODE_IMAGE, store_words())));
+    void'(send_row(CODE_IMAGE, 3));
+    send_end();
+    wait_done("apb empty row with BANDING_ENABLE 0");
+    check_counters("apb empty row with BANDING_ENABLE 0");
+    if (ref_empty_count != 2) report_error("testbench: the frame with BANDING_ENABLE 0 should add one empty row");
+    s.banding_enable = 1'b1;
     reg_write(REG_STATUS, 32'h0);
     expect_register(REG_STATUS, STATUS_IDLE | STATUS_SYNC_ERROR, "apb: STATUS after a write of 0");
     reg_write(REG_STATUS, STATUS_FIFO_OVERFLOW | STATUS_ROW_OVERRUN | STATUS_IDLE | STATUS_FRAME_ACTIVE);
@@ -2323,6 +2418,7 @@ module lacebark_cce_tb;
     int tag;
     int kept;
     window_t window;
+    settings_t s;
 
     // in the middle of an image row, with an APB access right after
     apply_settings(frame_settings(), 1'b1);
@@ -2406,6 +2502,63 @@ module lacebark_cce_tb;
     wait_done("reset_rx first cycle");
     check_counters("reset_rx first cycle");
     note("reset_rx: a frame that starts in the first rx_clk cycle after the reset is exact");
+
+    // A row cut by rx_rst_n steps ROW_SEQUENCE. A fresh core starts the count at 0, the cut frame runs with
+    // UPDATE_ENABLE 0 so that the offsets stay known, and the last frame's dithered updates show the count.
+    pulse_resets(1'b0, 1'b1, 1'b0, 40.0);
+    #(50.0);
+    allow_rows();
+    apply_settings(frame_settings(), 1'b1);
+    send_frame(1, 1, 2);
+    wait_done("reset_rx offsets set");
+    s = frame_settings();
+    s.update_enable = 1'b0;
+    apply_settings(s, 1'b1);
+    void'(send_row(CODE_START_SHIELDED, 0));
+    void'(send_row(CODE_IMAGE, 2));
+    tag = send_row(CODE_IMAGE, 2);
+    rx_reset_at(tag, 4 + 128, 0);
+    forget_row(tag);
+    settle();
+    ref_close_with_error();
+    wait_done("reset_rx row cut with UPDATE_ENABLE 0");
+    check_counters("reset_rx row cut with UPDATE_ENABLE 0");
+    apply_settings(frame_settings(), 1'b1);
+    send_frame(2, 3, 2);
+    wait_done("reset_rx ROW_SEQUENCE after a cut row");
+    check_counters("reset_rx ROW_SEQUENCE after a cut row");
+    note("reset_rx: a row cut by rx_rst_n steps ROW_SEQUENCE; the next frame with SHIELDED_SHIFT 3 and IMAGE_SHIFT 6 is exact");
+
+    // When rx_rst_n ends in mid-row the lanes search the rest of the row. Lane 5 sends 0xFFF, 0x000, 0x000
+    // in words 200 to 202, so it reports word 203 as a code word: a bad window, counted with no frame open,
+    // and a skip of 259 words that hides the next frame-start code.
+    apply_settings(frame_settings(), 1'b1);
+    void'(send_row(CODE_START_SHIELDED, 0));
+    stimulus.scene_row(2);
+    stimulus.pixels[16 * 200 + 5] = 12'hFFF;
+    stimulus.pixels[16 * 201 + 5] = 12'h000;
+    stimulus.pixels[16 * 202 + 5] = 12'h000;
+    stimulus.pixels[16 * 203 + 5] = 12'h123;
+    stimulus.pack();
+    tag = send_window(new_window(CODE_IMAGE, store_words()));
+    rx_reset_at(tag, 4 + 100, 0);
+    forget_row(tag);
+    settle();
+    ref_close_with_error();
+    ref_sync_error();
+    ref_offsets_known = 1'b0;
+
+    // the hidden frame goes to the link alone, since the block never opens it
+    link_queue.push_back(new_window(CODE_START_SHIELDED, scene_row(0)));
+    link_queue.push_back(new_window(CODE_IMAGE, scene_row(2)));
+    link_queue.push_back(new_window(CODE_END, -1));
+    wait_done("reset_rx preamble in the rest of the row");
+    check_counters("reset_rx preamble in the rest of the row");
+    apply_settings(frame_settings(), 1'b1);
+    send_frame(1, 3, 2);
+    wait_done("reset_rx frame after the hidden one");
+    check_counters("reset_rx frame after the hidden one");
+    note("reset_rx: after a reset that ends in mid-row, a preamble in the row's pixel words gives a sync error with no frame open, and the next frame start is lost in the skip");
   endtask
 
   task automatic test_reset_core();
@@ -2415,6 +2568,12 @@ module lacebark_cce_tb;
     bit slverr;
     bit done;
     string refused_cycles;
+    int word;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    string written_cycles;
+    string kept_cycles;
 
     // in mid-traffic, with an APB access in the first cycle after the reset
     apply_settings(frame_settings(), 1'b1);
@@ -2492,6 +2651,49 @@ module lacebark_cce_tb;
     allow_rows();
     note($sformatf("reset_core: a core reset in each of the %0d cycles of a register write (PSLVERR in cycles%s) leaves the reset value",
                    length + 2, refused_cycles));
+
+    // A table write that core_rst_n interrupts leaves the old word or the new one, the new one whenever the
+    // transfer ended without PSLVERR. The table survives the reset, so a write that the core had finished
+    // before the reset reached it stays done although the transfer ends with PSLVERR.
+    word = random_below(2048);
+    write_table(word, table_word(word) ^ 32'h0011_0022);
+    length = apb_last_cycles + 1;
+    written_cycles = "";
+    kept_cycles = "";
+    for (int step = 0; step < 4 * (length + 2); step++) begin
+      word = random_below(2048);
+      old_value = table_word(word);
+      new_value = old_value ^ 32'h0101_0202;
+      fork
+        begin
+          apb_access(1'b1, REG_OFFSET + 14'(4 * word), new_value, rdata, slverr, done);
+        end
+        begin
+          @(apb_setup_driven);
+          repeat (step / 4) @(posedge apb_clk);
+          #(0.5 + 2.5 * (step % 4));
+          pulse_resets(1'b0, 1'b1, 1'b0, 40.0 + random_fraction());
+        end
+      join
+      allow_rows();
+      if (!done) report_error("reset_core: the master lost a table write");
+      reg_read(REG_OFFSET + 14'(4 * word), value);
+      if (value !== old_value && value !== new_value) begin
+        report_error($sformatf("reset_core: OFFSET word %0d reads %h after a reset at step %0d, neither %h nor %h",
+                               word, value, step, old_value, new_value));
+      end else if (!slverr && value !== new_value) begin
+        report_error($sformatf("reset_core: a table write that ended without PSLVERR left OFFSET word %0d at %h", word, value));
+      end else if (slverr) begin
+        if (value === new_value) written_cycles = {written_cycles, $sformatf(" %0d.%0d", step / 4, step % 4)};
+        else kept_cycles = {kept_cycles, $sformatf(" %0d.%0d", step / 4, step % 4)};
+      end
+      ref_offset[2 * word] = int'(value[15:0]);
+      ref_offset[2 * word + 1] = int'(value[31:16]);
+      expect_register(REG_OFFSET + 14'(4 * (word ^ 1)), table_word(word ^ 1), "reset_core: the other words of the bank word");
+    end
+    if (written_cycles == "") report_error("testbench: no core reset came between a table write and its answer");
+    note($sformatf("reset_core: a core reset at four points of each of the %0d cycles of a table write: PSLVERR with the word written at%s, with the word kept at%s (cycle.quarter)",
+                   length + 2, written_cycles, kept_cycles));
 
     apply_settings(frame_settings(), 1'b1);
     send_frame(1, 3, 2);
@@ -2808,11 +3010,11 @@ module lacebark_cce_tb;
       "stalls": watchdog_ns = 150.0e3;
       "overrun": watchdog_ns = 60.0e3;
       "skew": watchdog_ns = 60.0e3;
-      "sync_errors": watchdog_ns = 70.0e3;
+      "sync_errors": watchdog_ns = 130.0e3;
       "pixels": watchdog_ns = 100.0e3;
       "apb": watchdog_ns = 100.0e3;
-      "reset_rx": watchdog_ns = 60.0e3;
-      "reset_core": watchdog_ns = 70.0e3;
+      "reset_rx": watchdog_ns = 90.0e3;
+      "reset_core": watchdog_ns = 85.0e3;
       "reset_apb": watchdog_ns = 60.0e3;
       "reset_all": watchdog_ns = 250.0e3;
       "ppm": watchdog_ns = 60.0e3;
