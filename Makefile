@@ -6,8 +6,11 @@ include flow/flow.mk
 
 .PHONY: test ci model bench coverage mutants early check-chains placed-timing picture picture-routed clean
 
-# What CI runs on every landing
-test ci: model bench coverage mutants place check-floorplan check-chains placed-timing early
+# What CI runs on every landing. The placement chain and then the early run
+# set the wall time, so they are listed first and the rest runs beside them.
+# The .WAIT (GNU make 4.4) keeps the other targets from taking every job slot
+# while the outline is written, which held Yosys back until a bench run ended.
+test ci: flow-outline .WAIT place early check-floorplan check-chains placed-timing model bench coverage mutants
 
 # Reference model, its cases and the occupancy study
 model:
