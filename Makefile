@@ -106,3 +106,9 @@ picture-routed: finish
 	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_DEF=build/flow/routed.def openroad -no_splash -exit flow/scripts/picture.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LAYERS="OUTLINE M3 M4 M5 M6" PICTURE_DEF=build/flow/routed.def PICTURE_PNG=build/flow/routed.png klayout -zz -r flow/scripts/picture.py
 	cp build/flow/routed.png runs/routed.png
+
+# The committed pin table, regenerated from the routed database
+.PHONY: pin-order
+pin-order: finish
+	openroad -python -exit flow/scripts/pin_order.py $(FLOW_RESULTS)/6_final.odb --plan $(FLOW_OUTLINE)/plan.tcl \
+	  --rst doc/pin_order.rst

@@ -130,15 +130,36 @@ $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): | $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY) f
 check-floorplan: place
 	openroad -python -exit flow/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
 
-# Hand-off views: GDS, netlist, SPEF and SDC of the routed block, a LEF
-# abstract and a timing model for each corner, each corner in a session of its
-# own. The SRAMs have only a typical view, which every corner reads.
+# Hand-off views, written into build/views from the routed block:
+#
+#   lacebark_cce.gds, lacebark_cce.v     layout and netlist with power pins
+#   lacebark_cce.lef                     abstract
+#   lacebark_cce.spef                    parasitics, for every corner
+#   lacebark_cce_func.sdc                constraints of each mode, the clock tree
+#   lacebark_cce_shift.sdc               propagated and the port budgets resolved
+#   lacebark_cce.sdc                     the constraints as committed, both modes
+#   lacebark_cce_CORNER.lib              timing model at slow, typical and fast
+#   pin_order.csv, pin_order.rst         every pin, edge by edge
+#   rx_lanes_*, rx_flops_*               rx_clk arrival and capture slack at SS and FF
+#
+# ASAP7's extraction rules (rcx_patterns.rules in the platform) hold a single
+# RC corner, so the one SPEF serves slow, typical and fast, as in sign-off.
+# Each model is written in a session of its own, without the driving cells of
+# the constraints. The SRAMs have only a typical view, which every corner reads.
+# The rule fails if a model's clock insertion disagrees with the clock reports
+# counted from the pins (checks/), or if a pin is off the side, layer or place
+# that pins.tcl gives it.
 FLOW_VIEWS := build/views
+FLOW_VIEW_CHECKS := $(FLOW_VIEWS)/checks
+FLOW_VIEW_LOGS := $(FLOW_VIEWS)/logs
 flow_libs = $$($(FLOW_ORFS) print-$(1) | sed -n 's/^$(1): //p')
+flow_view_log = > $(FLOW_VIEW_LOGS)/$(1).log 2>&1 || { tail -20 $(FLOW_VIEW_LOGS)/$(1).log; exit 1; }
+FLOW_REPORT_FINAL = REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 .PHONY: views
 views: finish
-	mkdir -p $(FLOW_VIEWS)
+	rm -rf $(FLOW_VIEWS)
+	mkdir -p $(FLOW_VIEWS) $(FLOW_VIEW_CHECKS) $(FLOW_VIEW_LOGS)
 	for corner in slow typical fast; do \
 	  case $$corner in \
 	    slow) libs="$(call flow_libs,SLOW_LIB_FILES)" ;; \
@@ -147,9 +168,36 @@ views: finish
 	  esac; \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(FLOW_VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    VIEW_SDC=flow/constraints/lacebark_cce.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    openroad -no_splash -exit flow/scripts/views.tcl > $(FLOW_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_VIEWS)/$$corner.log; exit 1; }; \
+	    openroad -no_splash -exit flow/scripts/views.tcl $(call flow_view_log,model_$$corner); \
 	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_LIBS_SLOW="$(call flow_libs,SLOW_LIB_FILES)" VIEW_LIBS_FAST="$(call flow_libs,FAST_LIB_FILES)" \
+	    VIEW_DIR=$(FLOW_VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    VIEW_SDC=flow/constraints/lacebark_cce.sdc \
+	    openroad -no_splash -exit flow/scripts/views_sdc.tcl $(call flow_view_log,sdc_$$mode); \
+	done
+
+# rx_clk at the capture flops, counted from the driving cell as own-rx-lanes counts it
+	for corner in slow fast; do \
+	  $(FLOW_REPORT_FINAL) REPORT_CORNER=$$corner REPORT_OUT=$(FLOW_VIEWS) \
+	    openroad -no_splash -exit flow/scripts/report_rx_lanes.tcl $(call flow_view_log,rx_lanes_$$corner); \
+	done
+
+# Clock reports counted from the pins, as the models count, and the models held to them
+	for corner in slow typical fast; do \
+	  $(FLOW_REPORT_FINAL) REPORT_CORNER=$$corner REPORT_SDC=flow/constraints/lacebark_cce.sdc REPORT_OUT=$(FLOW_VIEW_CHECKS) \
+	    REPORT_REFERENCE=pin openroad -no_splash -exit flow/scripts/report_core_clock.tcl \
+	    $(call flow_view_log,core_clock_pin_$$corner); \
+	  $(FLOW_REPORT_FINAL) REPORT_CORNER=$$corner REPORT_SDC=flow/constraints/lacebark_cce.sdc REPORT_OUT=$(FLOW_VIEW_CHECKS) \
+	    FLOW_NO_DRIVING_CELL=1 openroad -no_splash -exit flow/scripts/report_rx_lanes.tcl \
+	    $(call flow_view_log,rx_lanes_pin_$$corner); \
+	done
+	python3 flow/scripts/check_view_clocks.py $(FLOW_VIEWS)
+
+	openroad -python -exit flow/scripts/pin_order.py $(FLOW_RESULTS)/6_final.odb --plan $(FLOW_OUTLINE)/plan.tcl \
+	  --csv $(FLOW_VIEWS)/pin_order.csv --rst $(FLOW_VIEWS)/pin_order.rst $(call flow_view_log,pin_order)
+	grep '^PASS' $(FLOW_VIEW_LOGS)/*.log
+
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/lacebark_cce.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/lacebark_cce.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/lacebark_cce.spef
