@@ -173,6 +173,7 @@ Hand-off views
 ==========================  ============================================================
 File                        Contents
 ==========================  ============================================================
+lacebark_cce.odb            routed database that sign-off read
 lacebark_cce.gds            layout that sign-off read
 lacebark_cce.v              netlist with the power pins
 lacebark_cce.spef           extracted parasitics, for every corner (ASAP7's extraction

@@ -132,6 +132,7 @@ check-floorplan: place
 
 # Hand-off views, written into build/views from the routed block:
 #
+#   lacebark_cce.odb                     routed database that sign-off read
 #   lacebark_cce.gds, lacebark_cce.v     layout and netlist with power pins
 #   lacebark_cce.lef                     abstract
 #   lacebark_cce.spef                    parasitics, for every corner
@@ -198,6 +199,7 @@ views: finish
 	  --csv $(FLOW_VIEWS)/pin_order.csv --rst $(FLOW_VIEWS)/pin_order.rst $(call flow_view_log,pin_order)
 	grep '^PASS' $(FLOW_VIEW_LOGS)/*.log
 
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/lacebark_cce.odb
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/lacebark_cce.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/lacebark_cce.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/lacebark_cce.spef

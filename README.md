@@ -92,7 +92,8 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 | `make check-chains` | the 16 scan chains of the placed database |
 | `make placed-timing` | setup slack of core_clk and rx_clk at SS on the placed database, clocks ideal, against -50 ps |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow on to the GDS; `cts` ends with the clock-slew check at TT, and `eco` swaps cell flavours on the routed block |
-| `make views` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty model per corner in build/views |
+| `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC of each mode with the tree propagated, LEF abstract, a Liberty model per corner, the pin table and the per-lane rx_clk report, with the models' clock insertion and the pins checked |
+| `make pin-order` | doc/pin_order.rst from the routed database |
 | `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks |
 | `make own-checks` | core_clk insertion (from the pin, and from the driving cell's input) and skew, per-lane rx_clk arrivals and capture slack at SS and FF, utilization (placed, with the routed figure), aspect and SLVT share, the four-state reset simulation and the scan shift simulation |
 
@@ -111,5 +112,5 @@ and Python 3.11 with pytest. build/ is created empty by the first command.
 | tests/cases/ | case files written by model/make_cases.py |
 | flow/ | ORFS configuration, constraints, floorplan generator and stage hooks |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| doc/ | plan (specification), ports and registers, design review |
+| doc/ | plan (specification), ports and registers, integration notes, pin order, design review |
 | runs/ | run table, run records and the layout picture |
