@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/lacebark_cce.toml
 
 include flow/flow.mk
 
-.PHONY: test ci model bench coverage mutants early check-chains placed-timing picture picture-routed clean
+.PHONY: test ci model bench coverage mutants proofs early check-chains placed-timing picture picture-routed clean
 
 # What CI runs on every landing. The placement chain and then the early run
 # set the wall time, so they are listed first and the rest runs beside them.
@@ -28,6 +28,16 @@ coverage:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# Proofs that the mutants surviving the bench change nothing at the ports. Each
+# proof also runs against a visible change of the same logic, which must fail.
+PROOFS := mutant_11 mutant_24 mutant_98 mutant_102 mutant_109
+
+proofs:
+	python3 proofs/mutate.py build/proofs/src
+	for proof in $(PROOFS); do \
+	  sby -f -j 3 --prefix build/proofs/$$proof proofs/$$proof.sby || exit 1; \
+	done
 
 # The 16 scan chains of the placed database
 check-chains: place

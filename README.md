@@ -86,6 +86,7 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 | `make bench` | the bench's twelve runs on the RTL through `signoff` |
 | `make coverage` | line and branch coverage of the RTL by the bench's runs |
 | `make mutants` | the bench against 50 drawn mutants of the RTL |
+| `make proofs` | formal proofs that the five surviving mutants change nothing at the ports (runs/mutants-4.rst), each also run against a visible change that must fail; outside CI, about 4 minutes |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, into build/flow |
 | `make check-floorplan` | placed database against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
