@@ -9,8 +9,10 @@ what the chip team needs to place, clock, power and program the block. The
 ports and registers are specified in Lacebark-CCE ports and registers, and the
 design in Lacebark-CCE design plan.
 
-Unless a row names another run, the figures come from run full-10, the routed
-block whose sign-off run read SIGNOFF PASS (runs/full-10.rst). Figures that
+Unless a row names another run, the figures come from run full-11, the block
+built by one make signoff from an empty build folder, whose sign-off run read
+SIGNOFF PASS (runs/full-11.rst). Its databases are identical to those of run
+full-10, on which the views of the table below were written. Figures that
 involve an SRAM rest on the SRAMs' typical-only views and are estimates.
 
 Placement

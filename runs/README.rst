@@ -85,6 +85,11 @@ drift-1     study on     --        --          --        --          --     --  
 full-10     routed,      +5.2      0           +0.6      0           0      24,980        full-10.rst
             ECO,                               at FF
             sign-off
+full-11     make         +5.2      0           +0.6      0           0      24,980        full-11.rst
+            signoff                            at FF
+            from an
+            empty
+            folder
 ==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -123,4 +128,7 @@ full-9's routed database; its figures are the stage's own summary, timed with
 the sign-off constraints one corner a session, and it was not signed off. full-10's figures are sign-off's on the routed and
 extracted block, area as for full-9; its first sign-off run failed only on
 stale rows of signoff/pending, and the second, with them removed, wrote
-runs/signoff.csv.
+runs/signoff.csv. full-11
+is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder; its
+databases are identical to full-10's, and its sign-off run (SIGNOFF PASS)
+wrote runs/signoff.csv again with the same figures.

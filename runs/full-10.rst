@@ -47,7 +47,7 @@ net read 270.1 ps (_10979_); three nets were still over the 256 ps target and 18
 
 Detailed route took 3 h 35 min at 14 threads (33.8 GB peak), slowed in its
 first hour by a CI run and other sessions sharing the machine. It ended with
-0 violations after eight passes (17,069, 3,008, 2,011, 62, 13, 11, 11, 0),
+0 violations after eight passes (24,430, 3,567, 2,361, 81, 13, 11, 11, 0),
 655,360 um of wire, 760,370 vias and no antenna violation.
 
 ECO stage
