@@ -21,66 +21,64 @@ read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lacebark_cce_$corner $out/lacebark_cce_$corner.lib
 
-if {$corner ne "slow"} {
-  return
-}
+if {$corner eq "slow"} {
+  # Abstract: M1 to M7 occupied over the whole block. M8 and M9 hold only the
+  # grid, so the chip may route over the block between the straps: M8 keeps the
+  # straps themselves as obstructions, and M9's straps are the supply pins.
+  set lef $out/lacebark_cce.lef
+  write_abstract_lef -bloat_occupied_layers $lef
 
-# Abstract: M1 to M7 occupied over the whole block. M8 and M9 hold only the
-# grid, so the chip may route over the block between the straps: M8 keeps the
-# straps themselves as obstructions, and M9's straps are the supply pins.
-set lef $out/lacebark_cce.lef
-write_abstract_lef -bloat_occupied_layers $lef
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set straps {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
-        continue
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+          continue
+        }
+        lappend straps [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+          [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+          [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
       }
-      lappend straps [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
   }
-}
-if {![llength $straps]} {
-  error "views.tcl: no M8 strap found for the abstract"
-}
+  if {![llength $straps]} {
+    error "views.tcl: no M8 strap found for the abstract"
+  }
 
-set file [open $lef]
-set lines [split [read $file] "\n"]
-close $file
-set kept {}
-set in_obs 0
-set skip 0
-set replaced {}
-foreach line $lines {
-  if {[regexp {^  OBS} $line]} {
-    set in_obs 1
-  } elseif {$in_obs && [regexp {^  END} $line]} {
-    set in_obs 0
-    set skip 0
-    lappend kept "    LAYER M8 ;" {*}$straps
-  } elseif {$in_obs && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
-    set skip [expr {$layer in {M8 M9}}]
-    if {$skip} {
-      lappend replaced $layer
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set replaced {}
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^  END} $line]} {
+      set in_obs 0
+      set skip 0
+      lappend kept "    LAYER M8 ;" {*}$straps
+    } elseif {$in_obs && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+      set skip [expr {$layer in {M8 M9}}]
+      if {$skip} {
+        lappend replaced $layer
+      }
+    }
+    if {!$skip} {
+      lappend kept $line
     }
   }
-  if {!$skip} {
-    lappend kept $line
+  if {[lsort $replaced] ne {M8 M9}} {
+    error "views.tcl: abstract obstructions on M8 and M9 not found (found: $replaced)"
   }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "views.tcl: abstract with [llength $straps] M8 strap obstructions, M9 left to the supply pins"
 }
-if {[lsort $replaced] ne {M8 M9}} {
-  error "views.tcl: abstract obstructions on M8 and M9 not found (found: $replaced)"
-}
-set file [open $lef w]
-puts -nonewline $file [join $kept "\n"]
-close $file
-puts "views.tcl: abstract with [llength $straps] M8 strap obstructions, M9 left to the supply pins"
