@@ -109,6 +109,26 @@ commits add (SDC per mode, pin table, per-lane report and their checks) were
 not part of this run. They were run on full-10's identical databases, as
 their commit records.
 
-Not checked here: the run was made at d35ff65, so the bench cases, views and
-proofs of later commits were not part of its sign-off run. A release run at a
-single later commit would repeat it.
+At commit 84d7285
+-----------------
+
+``make signoff`` was then run again in the same clone at commit 84d7285,
+which adds the bench cases of the settled interface points, the new views and
+their checks. Every flow stage up to the finished block kept its stage key,
+so make took full-11's databases as built and ran the views, the sign-off
+command and the own checks, in 35 minutes::
+
+   PASS view_clocks every model's clock insertion agrees with the reports from the pin
+   PASS pin_order 589 pins on the sides and in the order of pins.tcl
+   PASS  bench        17 of 17 items passed, 99 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lacebark_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed with the figures above. The record check compared the
+run's figures with runs/signoff.csv and found them equal. Its first try had
+stopped in the views, because the abstract's rewrite of M8 and M9 ended the
+typical and fast sessions with a top-level return. 84d7285 is that fix.
+
+Not checked here: the run at 84d7285 reused full-11's stages, so it is not a
+build from an empty folder. A release run from a fresh clone at one commit
+would repeat the whole of it.

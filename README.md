@@ -74,7 +74,10 @@ frame-end rule, which is argued, not proved. The hand-off views now include
 an SDC per mode written from the routed block, the pin table
 (doc/pin_order.rst), the per-lane rx_clk report, and checks of the models'
 clock insertion and of the pins; they ran on full-10's databases, which are
-identical to full-11's. doc/integration.rst gives the chip team the figures of
+identical to full-11's. `make signoff` at commit 84d7285, reusing full-11's
+stages, ran the new views, the bench and every sign-off check and read SIGNOFF
+PASS (29 checks, the record among them), with every own check passing
+(runs/full-11.rst). doc/integration.rst gives the chip team the figures of
 full-10 and full-11. CI took 21 min 42 s on 108d0aa beside a detailed route,
 against the 20 minutes it aims at.
 
@@ -112,8 +115,10 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 
 The project needs these tools as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform
-($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout
-and Python 3.11 with pytest. build/ is created empty by the first command.
+($FLOW_HOME), OpenROAD, Yosys with read_slang, SymbiYosys, Verilator, Icarus
+Verilog, KLayout, GNU make 4.4 or later and Python 3.11 with pytest. build/ is
+created empty by the first command. `make signoff` from an empty build folder
+took 3 h 35 min in full-11, 2 h 05 min of it in detailed routing at 12 threads.
 
 ## Layout of the repository
 
@@ -124,6 +129,7 @@ and Python 3.11 with pytest. build/ is created empty by the first command.
 | model/ | Python reference model, case generator, occupancy study and their tests |
 | tests/cases/ | case files written by model/make_cases.py |
 | flow/ | ORFS configuration, constraints, floorplan generator and stage hooks |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configuration and the specification's limits (a pending list only while a miss stands) |
 | doc/ | plan (specification), ports and registers, integration notes, pin order, design review |
+| proofs/ | formal proofs of the surviving mutants and the script that writes the mutated modules |
 | runs/ | run table, run records and the layout picture |
