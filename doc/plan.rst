@@ -11,8 +11,8 @@ flat, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with seven SRAMs and about
 This document is the specification of the implementation: units, pipeline,
 memories, clocks, resets, floorplan and the sizes that follow from them. What
 is seen at the ports and registers, including the number formats, the link
-codes, the frame rules and the arithmetic, is given in the port and register
-specification (doc/interface.rst) and is not repeated here.
+codes, the frame rules and the arithmetic, is given in Lacebark-CCE ports and
+registers and is not repeated here.
 
 Rates
 -----

@@ -27,7 +27,7 @@ The stage
 ---------
 
 Three steps, one corner a session (with two corners loaded, a session of the
-last issue's trials read -118.5 ps of setup where sign-off read -23.6). Each
+earlier trials read -118.5 ps of setup where sign-off read -23.6). Each
 reads the project's SDC as sign-off does, func mode with the scan enable held
 low, and the parasitics that the first step extracts with the platform's
 rules. Timed with these parasitics, the block before the stage read exactly
