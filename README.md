@@ -78,8 +78,9 @@ identical to full-11's. `make signoff` at commit 84d7285, reusing full-11's
 stages, ran the new views, the bench and every sign-off check and read SIGNOFF
 PASS (29 checks, the record among them), with every own check passing
 (runs/full-11.rst). doc/integration.rst gives the chip team the figures of
-full-10 and full-11. CI took 21 min 42 s on 108d0aa beside a detailed route,
-against the 20 minutes it aims at.
+full-10 and full-11. CI (.ci/run on a clean clone with an empty HOME) took 17 min 33 s on
+cc14c2d on a quiet machine, within the 20 minutes it aims at, and 21 min 42 s
+on 108d0aa beside a detailed route.
 
 Still open: release 1.0, one `make signoff` at a single commit that carries
 all of the above, has not been run. The margins are thin (+0.6 ps of hold at
