@@ -65,17 +65,17 @@ plusargs (design.json).
      - Reset pins given the 4 ns port budget reach their synchronizers at about 4.1 ns against a 1.0 ns bound.
      - high
      - Reset pins carry no input delay, are bounded by set_max_delay 1.0 ns to each synchronizer and are held by case analysis in shift.
-     - signoff --early (sdc, constrained) in CI, and the full timing run (full-11, sign-off constrained and slack pass)
+     - signoff --early (sdc, constrained) in CI, and the full timing run (release-1.0, sign-off constrained and slack pass)
    * - DR-10
      - The 29 um bank channel comes to 75% full before tree and repair buffers.
      - medium
      - The update arithmetic moves above and below the bank stacks; the channel keeps the landing flops, select, subtract and write-back registers.
-     - flow/scripts/check_floorplan.py (bank channel fill, 43% in place-1); global-route overflow of full-2 (none, runs/full-2.rst); channel fill after hold repair and the detailed route of full-6 (87% in the hottest bin, no routing violation, runs/full-6.rst); 0 global-route overflow and no routing violation on full-11 (runs/full-11.rst)
+     - flow/scripts/check_floorplan.py (bank channel fill, 43% in place-1); global-route overflow of full-2 (none, runs/full-2.rst); channel fill after hold repair and the detailed route of full-6 (87% in the hottest bin, no routing violation, runs/full-6.rst); 0 global-route overflow and no routing violation on release-1.0 (runs/release-1.0.rst)
    * - DR-11
      - M6 and M8 are both horizontal, so most M8 straps never join M6.
      - medium
      - Narrow vertical M7 straps join them, with a V6 cut pitch that meets spacing.
-     - grid check and analyze_power_grid at placement (2.64% on VDD, 2.29% on VSS in place-6); sign-off grid and ir on full-6 (pass, 1.44%, runs/full-6.rst) and on full-11 (pass, 1.55%, runs/full-11.rst)
+     - grid check and analyze_power_grid at placement (2.64% on VDD, 2.29% on VSS in place-6); sign-off grid and ir on full-6 (pass, 1.44%, runs/full-6.rst) and on release-1.0 (pass, 1.55%, runs/release-1.0.rst)
    * - R2-1
      - With 17 cycles of blanking a lost row code leaves 546 cycles between codes, so a 544-cycle timeout closes the frame and loses the rest of it.
      - high

@@ -9,11 +9,10 @@ what the chip team needs to place, clock, power and program the block. The
 ports and registers are specified in Lacebark-CCE ports and registers, and the
 design in Lacebark-CCE design plan.
 
-Unless a row names another run, the figures come from run full-11, the block
-built by one make signoff from an empty build folder, whose sign-off run read
-SIGNOFF PASS (runs/full-11.rst). Its databases are identical to those of run
-full-10, on which the views of the table below were written. Figures that
-involve an SRAM rest on the SRAMs' typical-only views and are estimates.
+The figures come from run release-1.0, the make signoff of release 1.0 from an
+empty build folder, whose sign-off run read SIGNOFF PASS and which wrote the
+views below (runs/release-1.0.rst). Figures that involve an SRAM rest on the
+SRAMs' typical-only views and are estimates.
 
 Placement
 ---------
@@ -66,7 +65,9 @@ rx_clk figures cover the whole rx domain. The 192 capture flops, which are the
 only registers on the rx_data paths, see rx_clk between 172.4 and 189.1 ps at
 SS and between 81.8 and 96.2 ps at FF, counted from the input of the pin's
 driving cell (BUFx4). The later rx registers only talk to the capture flops
-and the FIFO inside the block.
+and the FIFO inside the block. This early capture is why the sign-off
+report's clock skew, which spans every register of a clock, reads 82.9 ps
+for rx_clk at FF. The spread of core_clk over its registers is 62.3 ps at SS.
 
 rx_clk is forwarded by the PHY with the data and must not be balanced to
 anything else on the chip. In shift mode all three clock pins run at 100 MHz

@@ -7,90 +7,95 @@ reports and logs and synth_stat.txt. WNS and TNS are the worst over the clocks: 
 and apb_clk meet, rx_clk for full-2 (core_clk -17.2 ps there), and core_clk for full-6 and eco-1. The SRAM paths rest on a typical-only Liberty view with a 10%
 derate, so every slack here is an estimate.
 
-==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
-Run         Stage        WNS (ps)  TNS (ps)    Hold      Overflow    DRC    Area (um2)    Record
-==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
-synth-16    synthesis    --        --          --        --          --     23,343        size.rst
-place-1     detailed     -100      -6,789      not run   not run     --     24,360        place-1.rst
-            placement
-place-2     detailed     -98.5     -4,067      not run   not run     --     --            place-2.rst
-            placement
-place-3     detailed     -77.5     -6,094      not run   not run     --     24,672        place-2.rst
-            placement
-place-4     detailed     -82.7     -2,045      not run   not run     --     24,572        place-2.rst
-            placement
-place-5     detailed     -116.5    -2,479      not run   not run     --     24,058        place-2.rst
-            placement
-place-6     detailed     -79.9     -1,647      not run   not run     --     24,091        place-2.rst
-            placement
-cts-1       clock tree   --        --          --        --          --     --            cts-1.rst
-            (no repair)
-grt-1       global       -66.2     -13,127     repair    0           --     --            grt-1.rst,
-            route                              running                                    own-1.rst
-cts-2       clock tree   --        --          --        --          --     --            cts-2.rst
-            (no repair)
-cts-3       clock tree   --        --          --        --          --     --            cts-3.rst
-            (no repair)
-full-1      clock tree   --        --          failed    --          --     --            full-2.rst
-                                               RSZ-0060
-full-2      global       -46.8     -424        met at    0           --     26,038        full-2.rst
-            route                              SS
-strip-1     detailed     --        --          --        --          --     --            strip-1.rst
-            placement
-            (failed)
-full-3      global       --        --          --        0           --     26,056        cts-3.rst,
-            route                                                                         full-2.rst
-full-4      clock tree   --        --          --        --          --     26,030        cts-3.rst
-full-5      global       -48.1     -415        met at    0           --     25,774        hold-1.rst
-            route                              SS
-full-6      routed,      -23.6     -108        -18.0     0           0      25,383        full-6.rst
-            sign-off                           at FF
-eco-1       routed,      +5.8      0           -18.0     0           0      25,383        eco-1.rst
-            flavour                            at FF
-            ECO,
-            sign-off
-clean-1     make         +5.8      0           -18.0     0           0      25,383        clean-1.rst
-            signoff                            at FF
-            from a
-            clean
-            checkout
-grt-2       global       -13.6     -106        -2.3      0           --     --            grt-2.rst
-            route                              at FF
-grt-3       global       -86.0     -1,124      -11.4     0           --     --            grt-2.rst
-            route                              at FF
-full-7      routed,      met       0           met       0           0      25,383        full-7.rst
-            ECO,
-            sign-off
-mend-1      netlist      --        --          --        --          --     --            mend-1.rst
-            ECO
-            (failed)
-full-8      routed,      met       0           met       0           0      25,394        full-8.rst
-            ECO,
-            sign-off
-cts-4       clock tree   --        --          --        --          --     --            cts-4.rst
-            (three
-            trees)
-place-8     detailed     -30.2     -490        not run   not run     --     23,863        place-8.rst
-            placement
-place-9     detailed     -19.9     -513        not run   not run     --     23,866        place-8.rst
-            placement
-full-9      routed,      -1.3      -1.3        +0.8      0           0      24,967        full-9.rst
-            ECO,                               at FF
-            sign-off
-eco-2       routed,      +6.0      0           +0.8      0           0      24,967        eco-2.rst
-            flavour                            at FF
-            ECO
-drift-1     study on     --        --          --        --          --     --            drift-1.rst
-            full-9
-full-10     routed,      +5.2      0           +0.6      0           0      24,980        full-10.rst
-            ECO,                               at FF
-            sign-off
-full-11     make         +5.2      0           +0.6      0           0      24,980        full-11.rst
-            signoff                            at FF
-            from an
-            empty
-            folder
-==========  ===========  ========  ==========  ========  ==========  =====  ============  ================
+===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
+Run          Stage        WNS (ps)  TNS (ps)    Hold      Overflow    DRC    Area (um2)    Record
+===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
+synth-16     synthesis    --        --          --        --          --     23,343        size.rst
+place-1      detailed     -100      -6,789      not run   not run     --     24,360        place-1.rst
+             placement
+place-2      detailed     -98.5     -4,067      not run   not run     --     --            place-2.rst
+             placement
+place-3      detailed     -77.5     -6,094      not run   not run     --     24,672        place-2.rst
+             placement
+place-4      detailed     -82.7     -2,045      not run   not run     --     24,572        place-2.rst
+             placement
+place-5      detailed     -116.5    -2,479      not run   not run     --     24,058        place-2.rst
+             placement
+place-6      detailed     -79.9     -1,647      not run   not run     --     24,091        place-2.rst
+             placement
+cts-1        clock tree   --        --          --        --          --     --            cts-1.rst
+             (no repair)
+grt-1        global       -66.2     -13,127     repair    0           --     --            grt-1.rst,
+             route                              running                                    own-1.rst
+cts-2        clock tree   --        --          --        --          --     --            cts-2.rst
+             (no repair)
+cts-3        clock tree   --        --          --        --          --     --            cts-3.rst
+             (no repair)
+full-1       clock tree   --        --          failed    --          --     --            full-2.rst
+                                                RSZ-0060
+full-2       global       -46.8     -424        met at    0           --     26,038        full-2.rst
+             route                              SS
+strip-1      detailed     --        --          --        --          --     --            strip-1.rst
+             placement
+             (failed)
+full-3       global       --        --          --        0           --     26,056        cts-3.rst,
+             route                                                                         full-2.rst
+full-4       clock tree   --        --          --        --          --     26,030        cts-3.rst
+full-5       global       -48.1     -415        met at    0           --     25,774        hold-1.rst
+             route                              SS
+full-6       routed,      -23.6     -108        -18.0     0           0      25,383        full-6.rst
+             sign-off                           at FF
+eco-1        routed,      +5.8      0           -18.0     0           0      25,383        eco-1.rst
+             flavour                            at FF
+             ECO,
+             sign-off
+clean-1      make         +5.8      0           -18.0     0           0      25,383        clean-1.rst
+             signoff                            at FF
+             from a
+             clean
+             checkout
+grt-2        global       -13.6     -106        -2.3      0           --     --            grt-2.rst
+             route                              at FF
+grt-3        global       -86.0     -1,124      -11.4     0           --     --            grt-2.rst
+             route                              at FF
+full-7       routed,      met       0           met       0           0      25,383        full-7.rst
+             ECO,
+             sign-off
+mend-1       netlist      --        --          --        --          --     --            mend-1.rst
+             ECO
+             (failed)
+full-8       routed,      met       0           met       0           0      25,394        full-8.rst
+             ECO,
+             sign-off
+cts-4        clock tree   --        --          --        --          --     --            cts-4.rst
+             (three
+             trees)
+place-8      detailed     -30.2     -490        not run   not run     --     23,863        place-8.rst
+             placement
+place-9      detailed     -19.9     -513        not run   not run     --     23,866        place-8.rst
+             placement
+full-9       routed,      -1.3      -1.3        +0.8      0           0      24,967        full-9.rst
+             ECO,                               at FF
+             sign-off
+eco-2        routed,      +6.0      0           +0.8      0           0      24,967        eco-2.rst
+             flavour                            at FF
+             ECO
+drift-1      study on     --        --          --        --          --     --            drift-1.rst
+             full-9
+full-10      routed,      +5.2      0           +0.6      0           0      24,980        full-10.rst
+             ECO,                               at FF
+             sign-off
+full-11      make         +5.2      0           +0.6      0           0      24,980        full-11.rst
+             signoff                            at FF
+             from an
+             empty
+             folder
+release-1.0  make         +5.2      0           +0.6      0           0      24,980        release-1.0.rst
+             signoff                            at FF
+             of
+             release
+             1.0
+===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
 RTL through the flow of commit 357f482 and was stopped after placement. The
@@ -131,4 +136,7 @@ stale rows of signoff/pending, and the second, with them removed, wrote
 runs/signoff.csv. full-11
 is one ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder; its
 databases are identical to full-10's, and its sign-off run (SIGNOFF PASS)
-wrote runs/signoff.csv again with the same figures.
+wrote runs/signoff.csv again with the same figures. release-1.0 is the same make of
+commit 313f6b3, release 1.0, from a fresh clone; its databases are identical
+to full-11's, and both its sign-off run and the run with the release bars
+read SIGNOFF PASS.

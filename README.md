@@ -10,83 +10,81 @@ pixels a cycle east to the electron-counting block. It is one flat ASAP7 block a
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed block of run `full-11` (see runs/README.rst), M3 to
-M6, with the sensor strip on the west edge, the four offset banks around the
-bank channel and the three row buffers east of them.
+The picture is the routed block of release 1.0 (run release-1.0), M3 to M6,
+with the sensor strip on the west edge, the four offset banks around the bank
+channel and the three row buffers east of them.
 
-## Status
+## Release 1.0
 
-The block is signed off. Run full-11 (runs/full-11.rst) is one `make signoff
-SIGNOFF_ARGS=--record` of commit d35ff65, run in a fresh clone from an empty
-build folder. It built every stage from synthesis to the GDS and the views in
-3 h 35 min, and the sign-off command read SIGNOFF PASS (28 checks) and renewed
-runs/signoff.csv. The project's own checks all passed, and the make exited
-with status 0. The RTL is the one frozen at commit b846acf (runs/rtl-freeze.rst)
-on the outline 274.320 x 171.450 um, a goal of the specification's limits.
-full-11's databases are identical, byte for byte, to those of full-10
-(runs/full-10.rst), so the figures of both runs are the same.
+Release 1.0 is commit 313f6b3, and the block is signed off at it. Run
+release-1.0 (runs/release-1.0.rst) is one `make signoff SIGNOFF_ARGS=--record`
+of that commit in a fresh clone with an empty build folder. It built every
+stage from synthesis to the GDS and the hand-off views in 3 h 31 min, the
+sign-off command read SIGNOFF PASS (28 checks) and wrote runs/signoff.csv,
+which came out unchanged, and every own check passed. `signoff run --release`
+on the same build, which applies the release bars and admits no open item,
+then read SIGNOFF PASS (29 checks, the record among them). The RTL is the one frozen at
+commit b846acf (runs/rtl-freeze.rst). Later commits add only the run's record
+and the documents that quote it.
 
-The figures below come from full-11 at commit d35ff65 unless a row names
-another run. Later commits add bench cases, views, proofs and documents, and
-leave every flow stage up to the routed block unchanged (the same stage keys).
-Every slack that involves an SRAM rests on its typical-only view, so those
-are estimates.
+Every figure below comes from release-1.0 at commit 313f6b3 unless a row names
+another run. Every slack that involves an SRAM rests on its typical-only
+view, so those are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pixels per cycle, workload | at least 16 | 16.0 | full-11, sign-off (bench `+test=workload`) |
-| Row latency, last pixel west to first word east | at most 48 cycles | 42 | full-11, sign-off (bench `+test=workload`) |
-| Line and branch coverage by the bench | 90% each | 99.6% lines, 99.3% branches | full-11, sign-off |
-| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | full-11, sign-off (the five survivors proved to change nothing at the ports, mutants-4) |
+| Pixels per cycle, workload | at least 16 | 16.0 | release-1.0, sign-off (bench `+test=workload`) |
+| Row latency, last pixel west to first word east | at most 48 cycles | 42 | release-1.0, sign-off (bench `+test=workload`) |
+| Line and branch coverage by the bench | 90% each | 99.8% lines, 99.5% branches | release-1.0, sign-off |
+| Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | release-1.0, sign-off (the five survivors proved to change nothing at the ports, mutants-4) |
 | Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -19.9 ps (TNS -0.5 ns), rx_clk +93.3 ps | place-9 |
-| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | +5.2 ps at SS, +120.7 ps at TT, +173.3 ps at FF (func); shift +565.0 ps at SS | full-11, sign-off |
-| Hold at SS, TT and FF, both modes | no negative slack | +5.0 ps at SS, +2.4 ps at TT, +0.6 ps at FF | full-11, sign-off |
-| core_clk insertion from the pin, skew | 350 ps, 80 ps | 333.1 ps (360.3 ps from the driving cell's input), 63.6 ps | full-11, own check on the extracted block |
-| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 189.1 ps, 0.5 ps, 16.6 ps; FF 96.2 ps, 0.5 ps, 14.4 ps | full-11, own check on the extracted block |
-| rx_clk registers on port paths about the mean arrival | 5% of the period | within, at SS, TT and FF | full-11, sign-off |
-| SLVT share of cells | at most 32% | 12.7% | full-11 |
-| Utilization (placed), aspect | 53%, 1.6 to 1 | 52.5% placed (55.3% routed); 274.3 x 171.5 um | full-11 |
-| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | full-11, sign-off |
-| Slew and port buffers | Liberty and SDC limits | worst 300.5 ps at SS against 320; every port buffered | full-11, sign-off |
-| Clock slew at TT | 60 ps | 50.7 ps worst | full-11, sign-off |
-| Static IR per rail | 3% | 1.55% (10.9 mV) in sign-off at the workload's 86.5 mW, fed at the M9 pins | full-11, sign-off |
+| Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | +5.2 ps at SS, +120.7 ps at TT, +173.3 ps at FF (func); shift +565.0 ps at SS | release-1.0, sign-off |
+| Hold at SS, TT and FF, both modes | no negative slack | +5.0 ps at SS, +2.4 ps at TT, +0.6 ps at FF | release-1.0, sign-off |
+| core_clk insertion from the pin, skew | 350 ps, 80 ps | 333.1 ps (360.3 ps from the driving cell's input), 63.6 ps | release-1.0, own check on the extracted block |
+| rx_clk capture insertion, lane skew, all-lane skew | 200 ps, 15 ps, 30 ps | SS 189.1 ps, 0.5 ps, 16.6 ps; FF 96.2 ps, 0.5 ps, 14.4 ps | release-1.0, own check on the extracted block |
+| Port registers about their clock's mean arrival | 5% of the period (50.0 ps at 1 GHz) | rx_clk 30.7 ps at SS, 41.5 ps at TT, 49.0 ps at FF; core_clk 26.7 ps at SS; apb_clk 2.9 ps | release-1.0, sign-off |
+| SLVT share of cells | at most 32% | 12.7% | release-1.0, own check |
+| Utilization (placed), aspect | 53%, 1.6 to 1 | 52.5% placed (55.3% routed); 274.3 x 171.5 um | release-1.0, own check |
+| Signals on M2 to M7, DRC, LVS, antennas | clean | no routing violation; sign-off DRC (on the windows that it samples) and LVS pass; no antenna violation in the flow | release-1.0, sign-off |
+| Slew and port buffers | Liberty and SDC limits | worst 300.5 ps at SS against 320; every port buffered | release-1.0, sign-off |
+| Clock slew at TT | 60 ps | 50.7 ps worst | release-1.0, sign-off |
+| Static IR per rail | 3% | 1.55% (10.9 mV) in sign-off at the workload's 86.5 mW, fed at the M9 pins | release-1.0, sign-off |
 
-Closed: the specification, the reference model, the frozen RTL, the
-self-checking bench with its mutant and coverage scores (both in CI), the
-constraints of both modes, scan stitching with its CI check, the floorplan and
-scan targets, the placed slack of the trial netlist (place-9, in CI by `make
-placed-timing`), setup and hold in both modes at every corner, slew and clock
-slew, the rx_clk capture tree and its port-register window, core_clk
-insertion from the pin and skew, utilization on the placed database, the
-clock-domain crossings, static IR drop, DRC and LVS, and the flow from
-synthesis to the GDS through make with an ECO stage on the routed block, each
-on full-11. signoff/pending is empty and has been removed. The project's own
-checks (`make own-checks`, `make placed-timing` and the clock-slew check of
-the clock-tree stage) were each seen to fail on a bad input.
+Closed at release 1.0: the specification with its settled interface points,
+the reference model, the frozen RTL, the self-checking bench with its mutant
+and coverage scores (both in CI), the constraints of both modes, scan
+stitching with its CI check, the floorplan and scan targets, the placed slack
+of the trial netlist (place-9, in CI by `make placed-timing`), setup and hold
+in both modes at every corner, slew and clock slew, the rx_clk capture tree
+and its port-register window, core_clk insertion from the pin and skew,
+utilization, the clock-domain crossings, static IR drop, DRC and LVS, the
+flow from synthesis to the GDS through make with an ECO stage on the routed
+block, and the hand-off views with their checks (doc/integration.rst).
+signoff/pending is absent, since nothing misses. The project's own checks
+(`make own-checks`, `make placed-timing`, the clock-slew check of the
+clock-tree stage and the views' clock and pin checks) were each seen to fail
+on a bad input.
 
-Since d35ff65: the six open points of the port specification are settled in
-doc/interface.rst, the model and the bench, two of them as known limitations
-of the frozen RTL (FRAME_TIMEOUT below 2, and a preamble in the pixel words
-after rx_rst_n ends in mid-row). The five mutants that survive the bench are
-proved to change nothing at the ports (`make proofs`, runs/mutants-4.rst),
-except that survivor 109's invisibility also rests on the sensor's 200-cycle
-frame-end rule, which is argued, not proved. The hand-off views now include
-an SDC per mode written from the routed block, the pin table
-(doc/pin_order.rst), the per-lane rx_clk report, and checks of the models'
-clock insertion and of the pins; they ran on full-10's databases, which are
-identical to full-11's. `make signoff` at commit 84d7285, reusing full-11's
-stages, ran the new views, the bench and every sign-off check and read SIGNOFF
-PASS (29 checks, the record among them), with every own check passing
-(runs/full-11.rst). doc/integration.rst gives the chip team the figures of
-full-10 and full-11. CI (.ci/run on a clean clone with an empty HOME) took 17 min 33 s on
-cc14c2d on a quiet machine, within the 20 minutes it aims at, and 21 min 42 s
-on 108d0aa beside a detailed route.
+Open, and not needed for sign-off:
 
-Still open: release 1.0, one `make signoff` at a single commit that carries
-all of the above, has not been run. The margins are thin (+0.6 ps of hold at
-FF and +5.2 ps of setup at SS), and 3,921 of the 4,490 hold buffers of full-9
-carry more than 40 ps of hold slack at sign-off (doc/plan.rst, Repair
-margins).
+- The margins are thin: +0.6 ps of hold at FF, +5.2 ps of setup at SS, and
+  1.0 ps between rx_clk's port registers and their 5% bound at FF. 3,921 of
+  the 4,490 hold buffers of full-9 carry more than 40 ps of hold slack at
+  sign-off (doc/plan.rst, Repair margins), and moving that repair to global
+  route was not tried.
+- Two behaviours of the frozen RTL stand as known limitations in
+  doc/interface.rst: FRAME_TIMEOUT below 2, and a preamble in the pixel words
+  after rx_rst_n ends in mid-row.
+- The five mutants that survive the bench are proved to change nothing at the
+  ports (`make proofs`, runs/mutants-4.rst), but survivor 109's proof also
+  rests on the sensor's 200-cycle frame-end rule, which is argued, not proved,
+  and for survivors 11, 98 and 102 the step from the module to the block's
+  ports is read from the RTL.
+- SRAM timing and power rest on typical-only views.
+
+CI (.ci/run on a clean clone with an empty HOME) took 17 min 33 s on cc14c2d
+on a quiet machine, within the 20 minutes it aims at, and 21 min 42 s on
+108d0aa beside a detailed route.
 
 ## Building and testing
 
@@ -119,7 +117,7 @@ command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform
 ($FLOW_HOME), OpenROAD, Yosys with read_slang, SymbiYosys, Verilator, Icarus
 Verilog, KLayout, GNU make 4.4 or later and Python 3.11 with pytest. build/ is
 created empty by the first command. `make signoff` from an empty build folder
-took 3 h 35 min in full-11, 2 h 05 min of it in detailed routing at 12 threads.
+took 3 h 31 min in release-1.0, 2 h 05 min of it in detailed routing at 12 threads.
 
 ## Layout of the repository
 
