@@ -82,9 +82,11 @@ Open, and not needed for sign-off:
   ports is read from the RTL.
 - SRAM timing and power rest on typical-only views.
 
-CI (.ci/run on a clean clone with an empty HOME) took 17 min 33 s on cc14c2d
-on a quiet machine, within the 20 minutes it aims at, and 21 min 42 s on
-108d0aa beside a detailed route.
+CI (.ci/run on a clean clone with an empty HOME) passed on 10377be in
+20 min 49 s with the machine otherwise idle, against 17 min 33 s on cc14c2d.
+The chain from Yosys through placement to the early run takes about 20 of
+those minutes at its pinned thread counts, so the 20-minute aim is met
+narrowly or missed by about a minute.
 
 ## Building and testing
 
