@@ -37,7 +37,7 @@ view, so those are estimates.
 | Row latency, last pixel west to first word east | at most 48 cycles | 42 | release-1.0, sign-off (bench `+test=workload`) |
 | Line and branch coverage by the bench | 90% each | 99.8% lines, 99.5% branches | release-1.0, sign-off |
 | Mutants caught by the bench | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | release-1.0, sign-off (the five survivors proved to change nothing at the ports, mutants-4) |
-| Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -19.9 ps (TNS -0.5 ns), rx_clk +93.3 ps | place-9 |
+| Setup at SS after placement (trial target) | WNS within 50 ps of the period | core_clk -19.9 ps (TNS -0.5 ns), rx_clk +93.3 ps | place-9 at c77de42; CI's `make placed-timing` read the same on 8c218f3 |
 | Setup with OCV, both modes, SS, TT and FF, routed and extracted | no negative slack | +5.2 ps at SS, +120.7 ps at TT, +173.3 ps at FF (func); shift +565.0 ps at SS | release-1.0, sign-off |
 | Hold at SS, TT and FF, both modes | no negative slack | +5.0 ps at SS, +2.4 ps at TT, +0.6 ps at FF | release-1.0, sign-off |
 | core_clk insertion from the pin, skew | 350 ps, 80 ps | 333.1 ps (360.3 ps from the driving cell's input), 63.6 ps | release-1.0, own check on the extracted block |
