@@ -28,6 +28,12 @@ and compared the figures with runs/signoff.csv::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS lacebark_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Before the release, ``signoff run --release`` was tried on full-11's build at
+commit 84d7285 and read the same SIGNOFF PASS (29 checks). The release's make
+still used ``--record`` alone, as full-11 had, and the release bars were read
+afterwards. The command refuses ``--release`` together with ``--only``, so
+the combination with ``--record`` was not tried.
+
 Stages
 ------
 
