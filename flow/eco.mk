@@ -25,14 +25,15 @@ ECO_SOURCE_KEY := $(call flow_hash,eco-source,$(ECO_INPUTS) flow/scripts/eco_sou
 ECO_RTL_KEY := $(shell python3 flow/scripts/eco_source.py --patch $(ECO_PATCH) --rtl-key)
 ECO_SYNTH_KEY := $(call flow_hash,$(ECO_RTL_KEY),flow/config.mk flow/scripts/synth_keep.tcl)
 ECO_CONE_KEY := $(call flow_hash,$(ECO_SYNTH_KEY) $(FLOW_FINISH_KEY),flow/scripts/eco_cone.py)
-ECO_LAYOUT_KEY := $(call flow_hash,$(ECO_CONE_KEY) $(ECO_CORES),flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/final_report_pre.tcl)
+ECO_PATCH_KEY := $(call flow_hash,$(ECO_CONE_KEY) $(ECO_CORES),flow/scripts/eco_patch.tcl)
+ECO_LAYOUT_KEY := $(call flow_hash,$(ECO_PATCH_KEY),flow/scripts/eco_route.tcl flow/scripts/final_report_pre.tcl)
 
-.PHONY: eco-source eco-synth eco-cone eco-layout
+.PHONY: eco-source eco-synth eco-cone eco-patch eco-layout
 
 eco-source: $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY)
 eco-synth: $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY)
 eco-cone: $(ECO_STAMPS)/cone-$(ECO_CONE_KEY)
+eco-patch: $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY)
 eco-layout: $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY)
 
 # The patched copy, with a design file that names its sources
@@ -42,7 +43,7 @@ $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY):
 	mkdir -p $(ECO_STAMPS) && touch $@
 
 $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY) flow-outline
-	rm -f $(ECO_STAMPS)/synth-* $(ECO_STAMPS)/cone-* $(ECO_STAMPS)/layout-*
+	rm -f $(ECO_STAMPS)/synth-* $(ECO_STAMPS)/cone-* $(ECO_STAMPS)/patch-* $(ECO_STAMPS)/layout-*
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) VERILOG_FILES="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.sv | sort | tr '\n' ' ')" \
 	  do-yosys-canonicalize do-yosys
@@ -53,7 +54,7 @@ ECO_LIBERTY = $$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib* | grep -v 
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
 $(ECO_STAMPS)/cone-$(ECO_CONE_KEY): | $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY)
-	rm -rf $(ECO_CONE) $(ECO_STAMPS)/cone-* $(ECO_STAMPS)/layout-*
+	rm -rf $(ECO_CONE) $(ECO_STAMPS)/cone-* $(ECO_STAMPS)/patch-* $(ECO_STAMPS)/layout-*
 	mkdir -p $(ECO_CONE)
 	python3 flow/scripts/eco_cone.py --frozen-rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil \
 	  --patched-rtlil $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil --frozen $(FLOW_RESULTS)/6_final.v \
@@ -64,14 +65,35 @@ $(ECO_STAMPS)/cone-$(ECO_CONE_KEY): | $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(FLO
 # The ECO stage on the routed database: patch, placement and global route,
 # then detailed route, fill, the final report and the GDS. The ORFS runs hide
 # the tool's exit status, so each step is judged by the file it writes.
-$(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/cone-$(ECO_CONE_KEY) flow-outline
-	rm -f $(ECO_STAMPS)/layout-* $(ECO_RESULTS)/eco_1_grt.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
+$(ECO_STAMPS)/patch-$(ECO_PATCH_KEY): | $(ECO_STAMPS)/cone-$(ECO_CONE_KEY) flow-outline
+	rm -f $(ECO_STAMPS)/patch-* $(ECO_STAMPS)/layout-* $(ECO_RESULTS)/eco_1_grt.odb $(ECO_RESULTS)/5_route.odb \
+	  $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_REPORTS)
 	sha1sum $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v > $(ECO_REPORTS)/eco_start_sums.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_1_patch \
 	  ECO_CONE=$(abspath $(ECO_CONE)/cone.json) ECO_START=$(abspath $(FLOW_RESULTS)/6_final.odb)
 	test -e $(ECO_RESULTS)/eco_1_grt.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=eco_2_route
+	touch $@
+
+# A detailed route that stops on a pin without an access point (DRT-1231) is
+# run again with that pin's net unrouted, up to four times; each attempt's log
+# is kept. A stop for any other reason ends the stage.
+ECO_LOGS := $(ECO_FLOW)/logs/asap7/lacebark_cce/base
+ECO_ACCESS_PINS := $(ECO_REPORTS)/eco_access_pins.txt
+
+$(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY) flow-outline
+	rm -f $(ECO_STAMPS)/layout-* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_* $(ECO_ACCESS_PINS) \
+	  $(ECO_LOGS)/eco_2_route_*.log
+	touch $(ECO_ACCESS_PINS)
+	for attempt in 1 2 3 4; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=eco_2_route \
+	    ECO_ACCESS_PINS=$(abspath $(ECO_ACCESS_PINS)); \
+	  cp $(ECO_LOGS)/eco_2_route.log $(ECO_LOGS)/eco_2_route_$$attempt.log; \
+	  test -e $(ECO_RESULTS)/5_route.odb && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_2_route.log | head -1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_ACCESS_PINS); then echo "eco_route: stopped, see eco_2_route_$$attempt.log"; exit 1; fi; \
+	  echo "$$pin" >> $(ECO_ACCESS_PINS); \
+	done
 	test -e $(ECO_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
