@@ -14,8 +14,8 @@ gds = "build/eco/flow/results/asap7/lacebark_cce/base/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/lacebark_cce/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "release 1.1 changes the next state of four registers, one of them new; the rest of the routed block is release 1.0's"
+except = ["u_sensor.u_window.locked$_SDFFE_PN0P_", "_88803_", "_88804_", "_88807_", "_88812_", "_88813_"]
+reason = "release 1.1 adds the register u_sensor.u_window.locked on the rx_clk leaf clknet_leaf_13_rx_clk, and sweeps the five gates of the old FRAME_TIMEOUT cones that drive nothing after the patch; every other cell, and the clock tree, stay where release 1.0 put them"
 
 # Bounds from the cone report (make eco-cone), set before the layout run:
 # 14 cone cells and one register, each with up to three fill cells in the gap

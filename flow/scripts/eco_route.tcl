@@ -51,12 +51,28 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
 # The clock nets that keep their wires lose their non-default rule for the
 # route. Read back from the database, their pins' access shapes are checked at
 # the rule's double spacing, and release 1.0's clean clock tree read as 2,722
-# spacing violations, nearly all to the supply rails.
+# spacing violations, nearly all to the supply rails. The router then writes
+# each wire back without the rule, at the same widths, so a copy of each wire
+# is kept and goes back wherever the net's path comes out unchanged.
+proc wire_path {wire} {
+  set path {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [$wire getOpcode $index]
+    if {($opcode & 0x1f) != 3} {
+      lappend path [expr {$opcode & ~0x40}] [$wire getData $index]
+    }
+  }
+  return $path
+}
+
 set held_rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend held_rules [list $net $rule]
+  set wire [$net getWire]
+  if {$rule ne "NULL" && $wire ne "NULL"} {
+    set kept [odb::dbWire_create $block 0]
+    $kept append $wire
+    lappend held_rules [list $net $rule $kept [wire_path $wire]]
     $net setNonDefaultRule NULL
   }
 }
@@ -75,9 +91,21 @@ if {[check_antennas -report_file $reports/eco_antennas.log]} {
   error "eco_route: antenna violations remain"
 }
 
+set restored 0
 foreach held $held_rules {
-  [lindex $held 0] setNonDefaultRule [lindex $held 1]
+  lassign $held net rule kept path
+  $net setNonDefaultRule $rule
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_path $wire] eq $path} {
+    odb::dbWire_destroy $wire
+    $kept attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $kept
+    puts "eco_route: clock net [$net getName] was rerouted"
+  }
 }
+puts "eco_route: $restored of [llength $held_rules] clock nets keep release 1.0's wires"
 
 # Fill back: each cell under its name and in its place, unless another cell
 # now stands there
