@@ -19,9 +19,12 @@ Release 1.1 corrects two points of the sensor interface (FRAME_TIMEOUT 0 and
 registers describes under Release 1.0. It is a functional ECO on release
 1.0's routed block, so its outline, pins, pin order, grid and clock trees are
 release 1.0's, and ``make eco-views`` writes its views by the same rule into
-build/eco/views and fails unless its pin table equals release 1.0's. Release
-1.1 is not signed off yet (runs/release-1.1.rst), and the figures and views
-below are release 1.0's. Firmware for release 1.0 runs unchanged on 1.1.
+build/eco/views and fails unless its pin table equals release 1.0's. Its own
+sign-off configuration reads SIGNOFF PASS (runs/release-1.1.rst), and its
+setup and hold margins, clock insertion and skew, and per-lane rx_clk
+arrivals equal release 1.0's figures below. The views below are release
+1.0's, and those of release 1.1 are built the same way. Firmware for release
+1.0 runs unchanged on 1.1.
 
 Placement
 ---------

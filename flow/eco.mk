@@ -14,7 +14,7 @@ ECO_REPORTS := $(ECO_FLOW)/reports/asap7/lacebark_cce/base
 ECO_CONE := $(ECO_WORK)/cone
 # Pinned, since detailed routing repeats exactly only at a fixed thread
 # count, here the frozen detailed route's. The ECO's detailed route holds the
-# whole block, about 18 GB.
+# whole block, about 30 GB at 12 threads.
 ECO_CORES ?= 12
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \

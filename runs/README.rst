@@ -98,10 +98,10 @@ release-1.0  make         +5.2      0           +0.6      0           0      24,
 r12          make         +5.2      0           +0.6      0           0      24,980        release-1.1.rst
              signoff                            at FF
              of 8c7fbee
-release-1.1  ECO detail   --        --          --        --          2,891  --            release-1.1.rst
-             route (not                                               after
-             finished)                                                first
-                                                                      pass
+r21          ECO, from    +5.2      0           +0.6      --          0      24,981        release-1.1.rst
+             release                            at FF
+             1.0 to
+             sign-off
 ===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -149,5 +149,8 @@ to full-11's, and both its sign-off run and the run with the release bars
 read SIGNOFF PASS.
 r12 is ``make signoff`` of 8c7fbee from an empty build folder, which rebuilt
 release 1.0 with the same databases and read SIGNOFF PASS; its figures are
-release-1.0's. release-1.1 is the functional ECO on that build; its detailed
-route had not finished when the record was written.
+release-1.0's. r21 is release 1.1, the functional ECO on that build, at the
+content of commit cd72331: its figures are its sign-off run's (SIGNOFF PASS),
+the overflow of its incremental global route was not read, and its area is
+sign-off's cell area and the macros. Three earlier attempts of its detailed
+route were stopped, and runs/release-1.1.rst says what they showed.

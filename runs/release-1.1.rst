@@ -6,27 +6,33 @@ listed as known limitations: FRAME_TIMEOUT 0 and 1 now act as 2, and before
 the link locks after rx_rst_n a sync-error window is followed by no skip
 (Lacebark-CCE ports and registers, Sensor link, Rows and frames and Release
 1.0). The change is a functional ECO on release 1.0's routed database, which
-make rebuilds unchanged.
+make rebuilds unchanged. Its sign-off run reads **SIGNOFF PASS (30 checks)**,
+and every own check passes on the ECO database with release 1.0's figures.
 
-The run
--------
+The runs
+--------
 
-One build folder, empty at the start, served both halves.
+Two runs share one build folder, which was empty at the start of the first.
 
-* ``make signoff`` of 8c7fbee in a fresh clone (run r12) rebuilt release 1.0
-  from synthesis to the views and the own checks in 3 h 33 min 37 s, and make
-  exited 0. Its sign-off run read **SIGNOFF PASS (29 checks, the record among
-  them)**, and every own check passed with release-1.0's figures. Detailed
-  routing took 131.4 min at 12 threads.
-* Every database is release 1.0's bit for bit. The SHA-1 sums of 3_place.odb,
+* r12: ``make signoff`` of 8c7fbee in a fresh clone rebuilt release 1.0 from
+  synthesis to the views and the own checks in 3 h 33 min 37 s, and make
+  exited 0. Its sign-off run read SIGNOFF PASS (29 checks, the record among
+  them), and every own check passed with release-1.0's figures. Detailed
+  routing took 131.4 min at 12 threads. The SHA-1 sums of 3_place.odb,
   5_2_route.odb, 6_final.odb (5636ae52872e5bb758cbd122976b5099a3ca7c49),
   6_final.def and 6_final.v (90543819ba0702fd944c2f2faac5c44e7bade1f9) equal
   those in runs/release-1.0.rst.
-* ``make -j2 eco-signoff SIGNOFF_ARGS=--record`` of 797f694, in a second
-  clone on the same build folder, then started the ECO. Every frozen stage key
-  of that commit equals 8c7fbee's, so make rebuilt none of them, and the ECO
-  stage wrote the start database's sums (eco_start_sums.txt), which are the
-  ones above. The ECO did not finish in this run (see Detailed routing).
+* r21: ``make -j2 eco-signoff SIGNOFF_ARGS=--record`` in a second clone on the
+  same folder, with the content of commit cd72331. Every frozen stage key
+  equals 8c7fbee's, so make rebuilt none of them. The ECO stage wrote the
+  start database's sums (eco_start_sums.txt), which are the ones above. The
+  patch step's database came from an earlier attempt of this run with the same
+  eco_patch.tcl, cone and thread count, and its stage mark was set by hand.
+  From the detailed route to the own checks the run took 65 min 40 s, and make
+  exited 0.
+
+One ``make signoff`` from an empty folder at one commit, which does both in
+one run, has not been made. It would take about 4 h 40 min.
 
 The cone
 --------
@@ -81,46 +87,80 @@ flop hangs on clknet_leaf_13_rx_clk, the rx_clk leaf nearest its target, and
 joins the rx scan chain in front of u_sensor.u_deskew.history[636]. Each new
 cell goes into the nearest run of fill wide enough for it, so only the 20 fill
 cells under the new cells are removed. A full refill of the block renamed 438
-fill cells, because the names number the fill cells along each row. Every
+fill cells, because the names number the fill cells along each row, so the
+route below puts the old fill back by name. Every
 other cell keeps its place. The 41 nets whose pins changed lose their wires,
 and the incremental global route gives them new guides.
 
 Detailed routing
 ----------------
 
-The ECO's detailed route (flow/scripts/eco_route.tcl, ``detailed_route`` on
-the patched database) kept the routed block's wires: after its first pass the
-block had 193 um of wire and 381 vias more than release 1.0. But that pass
-reported 2,891 violations, most of them metal spacing on M1 and M2, and it
-walked every region of the block, so it took as long as release 1.0's first
-pass of a full route::
+The ECO's detailed route (flow/scripts/eco_route.tcl) runs on the whole
+routed block, so each of its first two passes visits every region, about 8
+minutes each at 12 threads and 29 GB. Three earlier attempts on this database
+show what it needs.
 
-   ECO, first pass:         Number of violations = 2891   elapsed 00:25:03   memory 28633 MB
-   release 1.0, first pass:  Number of violations = 24430  elapsed 00:26:23
-   ECO:    Total wire length = 655553 um   Total number of vias = 760751
-   release 1.0, final:       655360 um                     760370 vias
-   Viol/Layer      M1     M2     M3
-   Metal Spacing   943   1781     10
+* Release 1.0's clock nets carry the tree's non-default rule (double spacing).
+  Read back from the database with their wires, their pins' access shapes
+  were checked at that spacing: the first pass reported 2,891 violations, of
+  which 2,722 were between clock nets and other shapes, 2,366 of them the
+  supply rails, on M1 and M2. The third pass stopped with DRT-1231 (a pin
+  without an access point) on a net that the patch had not touched. The held
+  clock nets therefore lose their rule for the route. With every clock wire
+  rewritten without it, sign-off counted 1,163 nets rerouted (at most 100),
+  although the geometry was the same, so a copy of each held clock wire is
+  kept and goes back wherever the net's path comes out unchanged: 1,114 of
+  1,114 did.
+* Release 1.0 routed before its fill was placed, so the fill comes out for the
+  route and goes back afterwards under its own names and in its own places
+  (117,155 cells, none of them covered by a new cell). The 37 gaps of the swept
+  gates get new fill. With the fill out and the rule kept, the first pass read
+  the same 2,891 violations, so the fill was not their cause.
+* A stop on DRT-1231 is run again with that pin's net unrouted, up to four
+  times. This run did not need it.
 
-The second pass had 2,774 violations at 80% of the regions. The router does
-not touch routed nets in its first three passes, so violations that involve
-them stay until the fourth. Where the M1 and M2 spacing violations lie, and
-what the 15 new cells and the removed fill have to do with them, was not
-read. The first attempt at 4 threads reached 10% of the regions in 9 minutes
-at 17.5 GB while release 1.0's build was routing beside it, and was stopped.
-The second, at 12 threads, was stopped by the kernel at 30.6 GB while release
-1.0's sign-off ran beside it. The third ran alone, and this record ends in its
-second pass.
+::
 
-The next step is to read the violations' places in the route's DRC report,
-and to try the held-wire method of ``signoff help closing`` (the held nets
-become special nets in a scratch session from the DEF, only the changed nets
-are routed, and their wiring is spliced back), which routed a small patch in
-seconds there.
+   first pass:   Number of violations = 169    elapsed 00:08:27   memory 25944 MB
+   second pass:  Number of violations = 17     elapsed 00:08:38
+   third pass:   Number of violations = 8
+   fourth pass:  Number of violations = 0
+   detailed route, total                        elapsed 00:17:19   peak 29811 MB
+   eco_route: 1114 of 1114 clock nets keep release 1.0's wires
+   eco_route: 117155 fill cells back in their places, 0 left out under new cells
+   Total wire length = 655538 um   Total number of vias = 760572   (release 1.0: 655360 um, 760370)
+
+The antenna check found nothing to repair. Sign-off's figures of the change
+are within the goals set from the cone before the layout run::
+
+   cells_added 15 (at most 60)   cells_removed 5 (at most 50)   nets_rerouted 50 (at most 100)
+   cells_resized 0   cells_moved 0
 
 Release 1.0's base layers have no spare cells, so this ECO changes every
 layer, from the new cells' diffusion up. A metal-only ECO would need spare
 cells in a later base.
+
+Timing before and after
+-----------------------
+
+``make eco-paths`` times release 1.0 and release 1.1 with the sign-off
+constraints, one corner and mode a session, on each database's own SPEF. It
+reads the worst path through each of the 15 new cells and the 45 nets whose
+wires differ from release 1.0's by its own count (sign-off counts 50)::
+
+   through the new cells and rerouted nets     release 1.0   release 1.1
+   setup, SS func (skipping's D pin)              105.5 ps      85.3 ps
+   hold, FF func (scan link at history[636])        5.1 ps       5.6 ps  (now at locked's SI)
+   clock of locked on clknet_leaf_13_rx_clk: 149.5 ps at FF, 226.0 ps at SS;
+   the leaf's 12 other sinks 149.3 to 150.4 ps and 225.9 to 226.8 ps
+
+Over the whole block sign-off reads setup +5.18 ps at SS and hold +0.60 ps
+at FF, as for release 1.0 (+5.183 and +0.601 ps; release 1.1 +5.180 and
++0.601 ps). The same sessions read -5.8 ps of setup at
+SS on both databases, at u_band.u_out.head[7], far from the change, where
+sign-off's own extraction reads the margin above, so the reports are compared
+only with each other. The views of release 1.1 come from the same rule
+(``make eco-views``), and their pin table equals release 1.0's line for line.
 
 What was checked, and what was not
 ----------------------------------
@@ -128,32 +168,30 @@ What was checked, and what was not
 ==========================================  =========================================================
 Check                                       Result
 ==========================================  =========================================================
-Release 1.0 rebuilt from an empty folder    SIGNOFF PASS (29 checks), own checks pass, databases
-                                            equal release 1.0's
-Bench of the patched copy                   ``signoff run --only lock,design,bench`` on
-                                            signoff/lacebark_cce_eco.toml: 17 of 17 items pass
-                                            (in CI as ``make eco-bench``)
-Each fix undone in the patched copy         [[fault]] entries: the bench fails on both
-                                            (``--only bench,faults``: 2 of 2)
+Release 1.0 rebuilt from an empty folder    r12: SIGNOFF PASS (29 checks), own checks pass,
+                                            databases equal release 1.0's
+Sign-off of release 1.1                     r21: SIGNOFF PASS (30 checks; antenna, rebuilt, levels
+                                            and record not applicable); frozen passes with the
+                                            new flop and the five swept gates under except
+Own checks on the ECO database              r21: core_clk 333.1 ps insertion from the pin and
+                                            63.6 ps skew; rx_clk 189.1 ps (SS) and 96.2 ps (FF),
+                                            lane skew 0.5 ps, across lanes 16.6 and 14.4 ps;
+                                            utilization 52.5% (read on release 1.0's placed
+                                            database); SLVT 12.7%; reset X pass; scan shift through
+                                            all 16 chains pass (chain 3 now 621 flops)
+Bench of the patched copy                   17 of 17 items (in CI as ``make eco-bench``)
+Each fix undone in the patched copy         [[fault]] entries: the bench fails on both (2 of 2)
+Mutants of the patched copy                 28 of 30 caught, 18 of 20 in control (sign-off's own
+                                            draw for this RTL). Survivors 11 and 25, and 100 and
+                                            104 in control, have neither a proof nor a new test yet
 New bench cases on release 1.0's RTL        sync_errors and reset_rx fail, the other ten runs pass
                                             (a copy of the checkout with release 1.0's RTL)
 Model of release 1.1                        pytest 24 of 24 on the patched model
 Cone                                        3 changed registers and 1 new, each proved by SAT; 14
                                             cells; 22 boundary nets proved equal
-Patch and placement on the routed block     15 cells placed 0.02 to 0.60 um from their targets;
-                                            check_placement clean; 20 fill cells removed; 5 gates
-                                            swept; 41 nets given new guides
-Detailed route, fill, GDS                   not finished (see Detailed routing)
-ECO sign-off, views, path reports, own      not run, since there is no ECO database; each check
-checks on the ECO database                  stands in signoff/pending under lacebark_cce-eco
+One run from an empty folder at one commit  not made (see The runs)
 ==========================================  =========================================================
 
-The worst paths through the new cells were read once before detailed
-routing, by a session outside the flow, on the patched database of an earlier
-trial with the same placements. The routed block's wires were extracted and
-the patched nets had no wires, and the port budgets were not tied to the
-tree, so these slacks are estimates. At FF the new
-flop's D pin had 21.0 ps of hold and its SI pin 5.4 ps, and the chain link
-from its QN to history[636] 18.9 ps. At SS skipping's D pin had 85.6 ps of
-setup. The path report before and after (``make eco-paths``) and the clock of
-the new flop against its leaf's other sinks wait for the ECO database.
+The pin-table comparison of ``make eco-views`` passed in r21, and it has not
+been seen to fail on a bad input. DRC ran on 101 of the die's 504 windows, as
+for release 1.0.

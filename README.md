@@ -14,6 +14,10 @@ The picture is the routed block of release 1.0 (run release-1.0), M3 to M6,
 with the sensor strip on the west edge, the four offset banks around the bank
 channel and the three row buffers east of them.
 
+Release 1.0 is signed off. Release 1.1, a functional ECO on its routed
+database, reads SIGNOFF PASS on its own configuration, with one item open
+(see Release 1.1).
+
 ## Release 1.0
 
 Release 1.0 is commit 313f6b3, and the block is signed off at it. Run
@@ -60,7 +64,7 @@ and its port-register window, core_clk insertion from the pin and skew,
 utilization, the clock-domain crossings, static IR drop, DRC and LVS, the
 flow from synthesis to the GDS through make with an ECO stage on the routed
 block, and the hand-off views with their checks (doc/integration.rst).
-signoff/pending holds no row of release 1.0, since nothing misses there; its rows are release 1.1's. The project's own checks
+signoff/pending is empty, since nothing misses in release 1.0 or 1.1. The project's own checks
 (`make own-checks`, `make placed-timing`, the clock-slew check of the
 clock-tree stage and the views' clock and pin checks) were each seen to fail
 on a bad input.
@@ -74,7 +78,7 @@ Open, and not needed for sign-off:
   route was not tried.
 - Two behaviours of the frozen RTL, FRAME_TIMEOUT below 2 and a preamble in
   the pixel words after rx_rst_n ends in mid-row, are corrected by release
-  1.1, which is not signed off yet (above).
+  1.1 (below).
 - The five mutants that survive the bench are proved to change nothing at the
   ports (`make proofs`, runs/mutants-4.rst), but survivor 109's proof also
   rests on the sensor's 200-cycle frame-end rule, which is argued, not proved,
@@ -90,16 +94,17 @@ narrowly or missed by about a minute. With the bench of the release 1.1 copy
 added beside that chain, CI passed on 5aa5f84 in 18 min 25 s, while a
 release build was routing on the same machine.
 
-## Release 1.1 (open)
+## Release 1.1
 
 Release 1.1 is release 1.0 with a functional ECO that corrects the two known
 limitations of its sensor interface: FRAME_TIMEOUT 0 and 1 now act as 2, and
 until the link locks after rx_rst_n a sync-error window is followed by no
 skip, so false preambles in a row's pixel words no longer hide the next frame
-start (doc/interface.rst, with release 1.0's behaviour as a note). It is not
-signed off: the ECO's layout is not finished, and every check that needs its
-database stands in signoff/pending under lacebark_cce-eco. The record is
-runs/release-1.1.rst; figures below are from commit 797f694 and its run.
+start (doc/interface.rst, with release 1.0's behaviour as a note). Its own
+sign-off configuration (signoff/lacebark_cce_eco.toml, the same limits) reads
+**SIGNOFF PASS (30 checks)** on the ECO database, and every own check passes
+there with release 1.0's figures. The record is runs/release-1.1.rst; the
+figures below are from run r21, with the content of commit cd72331.
 
 - eco/release-1.1.patch changes the RTL, bench and model of a copy of the
   checkout (build/eco/src); the frozen RTL, flow and sign-off configuration
@@ -108,20 +113,25 @@ runs/release-1.1.rst; figures below are from commit 797f694 and its run.
   every database equal to release 1.0's.
 - The bench of the patched copy passes (17 of 17 items, in CI as
   `make eco-bench`), and undoing either fix makes it fail (two [[fault]]
-  entries of signoff/lacebark_cce_eco.toml). The new cases fail on release
-  1.0's RTL. A design review of the change found no RTL fault; its findings on
-  the bench and the specification are in doc/design_review.rst (R11-1 to
-  R11-5).
+  entries). The new cases fail on release 1.0's RTL. A design review of the
+  change found no RTL fault; its findings on the bench and the specification
+  are in doc/design_review.rst (R11-1 to R11-5).
 - `make eco-cone` proves which registers changed (three, and one new) and
   copies 14 cells into the routed block, none of them on an rx capture flop
-  or a clock net. The patch step places them with every other cell where it
-  is, removes 20 fill cells and sweeps 5 gates.
-- Open: the ECO's detailed route keeps the routed wires but reported 2,891
-  violations after its first pass (mostly M1 and M2 spacing), and each pass
-  takes about 25 minutes at 12 threads and 29 GB (runs/release-1.1.rst,
-  Detailed routing). It did not finish in this session, so release 1.1 has
-  no routed database, views, path reports or sign-off yet. The base layers
-  have no spare cells, so the ECO changes every layer.
+  or a clock net. The ECO stage places them and the new flop with every other
+  cell where it is, sweeps 5 gates, and routes 50 nets again; the clock tree,
+  the fill and the other wires stay release 1.0's. Its detailed route takes
+  17 minutes at 12 threads and ends clean.
+- Setup at SS (+5.18 ps) and hold at FF (+0.60 ps) are release 1.0's. The
+  worst path through the change loses 20 ps of its 105 ps of setup at SS.
+- Open: the two halves ran at different commits on one build folder (r12 at
+  8c7fbee, the ECO at cd72331's content, with no frozen stage rebuilt). One
+  `make signoff` from an empty folder at one commit, which does both, has not
+  been made; it takes about 4 h 40 min. The base layers have no spare cells,
+  so the ECO changes every layer.
+- Open: sign-off draws its mutants afresh for the patched RTL. Four survive
+  (28 of 30 caught, 18 of 20 in control, above the bars), and none of them has
+  a proof or a new test yet.
 
 ## Building and testing
 
@@ -149,7 +159,7 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 | `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks, then `make eco-signoff` |
 | `make eco-bench` | the patched copy's model tests and `signoff run --only lock,design,bench` on signoff/lacebark_cce_eco.toml |
 | `make eco-cone` | the changed registers and the cells of their cones, from the resynthesized patched copy and the routed block |
-| `make eco-layout`, `make eco-views`, `make eco-paths`, `make eco-signoff` | the ECO stage on release 1.0's routed database, its views by the same rule, the worst paths through the new cells and rerouted nets before and after, and its sign-off with the own checks |
+| `make eco-patch`, `make eco-layout`, `make eco-views`, `make eco-paths`, `make eco-signoff` | the ECO stage on release 1.0's routed database (the patch and its global route, then the detailed route, fill and GDS), its views by the same rule, the worst paths through the new cells and rerouted nets before and after, and its sign-off with the own checks |
 | `make own-checks` | core_clk insertion (from the pin, and from the driving cell's input) and skew, per-lane rx_clk arrivals and capture slack at SS and FF, utilization (placed, with the routed figure), aspect and SLVT share, the four-state reset simulation and the scan shift simulation |
 
 The project needs these tools as installed on the build machine: the `signoff`
