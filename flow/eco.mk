@@ -148,3 +148,18 @@ eco-signoff: eco-views eco-paths
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# Proofs that the surviving mutants of the patched copy change nothing at the
+# ports: release 1.0's proofs, read with the patched RTL. Survivor 109 of
+# release 1.0 is caught by the patched bench.
+ECO_PROOFS := mutant_11 mutant_24 mutant_98 mutant_102
+
+.PHONY: eco-proofs
+
+eco-proofs: eco-source
+	python3 proofs/mutate.py build/proofs/src
+	mkdir -p $(ECO_WORK)/proofs
+	for proof in $(ECO_PROOFS); do \
+	  sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' proofs/$$proof.sby > $(ECO_WORK)/proofs/$$proof.sby; \
+	  sby -f -j 3 --prefix $(ECO_WORK)/proofs/$$proof $(ECO_WORK)/proofs/$$proof.sby || exit 1; \
+	done

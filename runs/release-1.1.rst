@@ -173,6 +173,8 @@ Release 1.0 rebuilt from an empty folder    r12: SIGNOFF PASS (29 checks), own c
 Sign-off of release 1.1                     r21: SIGNOFF PASS (30 checks; antenna, rebuilt, levels
                                             and record not applicable); frozen passes with the
                                             new flop and the five swept gates under except
+Release bars on release 1.1                 ``signoff run --release`` on r21's build: SIGNOFF PASS
+                                            (31 checks, the record among them)
 Own checks on the ECO database              r21: core_clk 333.1 ps insertion from the pin and
                                             63.6 ps skew; rx_clk 189.1 ps (SS) and 96.2 ps (FF),
                                             lane skew 0.5 ps, across lanes 16.6 and 14.4 ps;
@@ -183,7 +185,11 @@ Bench of the patched copy                   17 of 17 items (in CI as ``make eco-
 Each fix undone in the patched copy         [[fault]] entries: the bench fails on both (2 of 2)
 Mutants of the patched copy                 28 of 30 caught, 18 of 20 in control (sign-off's own
                                             draw for this RTL). Survivors 11 and 25, and 100 and
-                                            104 in control, have neither a proof nor a new test yet
+                                            104 in control, are release 1.0's 11, 24, 98 and 102;
+                                            ``make eco-proofs`` runs their proofs (mutants-4) with
+                                            the patched RTL: each proves, and each visible
+                                            variant fails, in 3 min 57 s. Release 1.0's survivor
+                                            109 is caught
 New bench cases on release 1.0's RTL        sync_errors and reset_rx fail, the other ten runs pass
                                             (a copy of the checkout with release 1.0's RTL)
 Model of release 1.1                        pytest 24 of 24 on the patched model
@@ -192,6 +198,7 @@ Cone                                        3 changed registers and 1 new, each 
 One run from an empty folder at one commit  not made (see The runs)
 ==========================================  =========================================================
 
-The pin-table comparison of ``make eco-views`` passed in r21, and it has not
-been seen to fail on a bad input. DRC ran on 101 of the die's 504 windows, as
+The pin-table comparison of ``make eco-views`` passed in r21. Run by hand on
+a copy of the table with one character changed in its third line, the same
+``cmp`` failed (exit 1). DRC ran on 101 of the die's 504 windows, as
 for release 1.0.

@@ -102,8 +102,9 @@ until the link locks after rx_rst_n a sync-error window is followed by no
 skip, so false preambles in a row's pixel words no longer hide the next frame
 start (doc/interface.rst, with release 1.0's behaviour as a note). Its own
 sign-off configuration (signoff/lacebark_cce_eco.toml, the same limits) reads
-**SIGNOFF PASS (30 checks)** on the ECO database, and every own check passes
-there with release 1.0's figures. The record is runs/release-1.1.rst; the
+**SIGNOFF PASS (30 checks)** on the ECO database, `signoff run --release` on
+the same build reads SIGNOFF PASS (31 checks, the record among them), and
+every own check passes there with release 1.0's figures. The record is runs/release-1.1.rst; the
 figures below are from run r21, with the content of commit cd72331.
 
 - eco/release-1.1.patch changes the RTL, bench and model of a copy of the
@@ -129,9 +130,11 @@ figures below are from run r21, with the content of commit cd72331.
   `make signoff` from an empty folder at one commit, which does both, has not
   been made; it takes about 4 h 40 min. The base layers have no spare cells,
   so the ECO changes every layer.
-- Open: sign-off draws its mutants afresh for the patched RTL. Four survive
-  (28 of 30 caught, 18 of 20 in control, above the bars), and none of them has
-  a proof or a new test yet.
+- Sign-off draws its mutants afresh for the patched RTL. Four survive (28 of
+  30 caught, 18 of 20 in control), the same four mutations as release 1.0's
+  survivors 11, 24, 98 and 102, and `make eco-proofs` proves again, with the
+  patched RTL, that they change nothing at the ports. Release 1.0's survivor
+  109 is caught by the patched bench.
 
 ## Building and testing
 
@@ -157,6 +160,7 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC of each mode with the tree propagated, LEF abstract, a Liberty model per corner, the pin table and the per-lane rx_clk report, with the models' clock insertion and the pins checked |
 | `make pin-order` | doc/pin_order.rst from the routed database |
 | `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks, then `make eco-signoff` |
+| `make eco-proofs` | release 1.0's proofs for the surviving mutants, read with the patched RTL |
 | `make eco-bench` | the patched copy's model tests and `signoff run --only lock,design,bench` on signoff/lacebark_cce_eco.toml |
 | `make eco-cone` | the changed registers and the cells of their cones, from the resynthesized patched copy and the routed block |
 | `make eco-patch`, `make eco-layout`, `make eco-views`, `make eco-paths`, `make eco-signoff` | the ECO stage on release 1.0's routed database (the patch and its global route, then the detailed route, fill and GDS), its views by the same rule, the worst paths through the new cells and rerouted nets before and after, and its sign-off with the own checks |
