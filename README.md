@@ -92,7 +92,7 @@ The chain from Yosys through placement to the early run takes about 20 of
 those minutes at its pinned thread counts, so the 20-minute aim is met
 narrowly or missed by about a minute. With the bench of the release 1.1 copy
 added beside that chain, CI passed on 5aa5f84 in 18 min 25 s, while a
-release build was routing on the same machine.
+release build was routing on the same machine, and on 1346c14 in 18 min 48 s.
 
 ## Release 1.1
 
