@@ -104,8 +104,9 @@ start (doc/interface.rst, with release 1.0's behaviour as a note). Its own
 sign-off configuration (signoff/lacebark_cce_eco.toml, the same limits) reads
 **SIGNOFF PASS (30 checks)** on the ECO database, `signoff run --release` on
 the same build reads SIGNOFF PASS (31 checks, the record among them), and
-every own check passes there with release 1.0's figures. The record is runs/release-1.1.rst; the
-figures below are from run r21, with the content of commit cd72331.
+every own check passes there with release 1.0's figures. The record is
+runs/release-1.1.rst, and the figures below are from run r21, with the
+content of commit cd72331.
 
 - eco/release-1.1.patch changes the RTL, bench and model of a copy of the
   checkout (build/eco/src); the frozen RTL, flow and sign-off configuration
@@ -120,16 +121,16 @@ figures below are from run r21, with the content of commit cd72331.
 - `make eco-cone` proves which registers changed (three, and one new) and
   copies 14 cells into the routed block, none of them on an rx capture flop
   or a clock net. The ECO stage places them and the new flop with every other
-  cell where it is, sweeps 5 gates, and routes 50 nets again; the clock tree,
-  the fill and the other wires stay release 1.0's. Its detailed route takes
-  17 minutes at 12 threads and ends clean.
+  cell where it is, sweeps 5 gates, and routes 50 nets again. The clock tree
+  and the other wires stay release 1.0's, and the fill goes back in its
+  places. Its detailed route takes 17 minutes at 12 threads and ends clean.
+  The base layers have no spare cells, so the ECO changes every layer.
 - Setup at SS (+5.18 ps) and hold at FF (+0.60 ps) are release 1.0's. The
   worst path through the change loses 20 ps of its 105 ps of setup at SS.
 - Open: the two halves ran at different commits on one build folder (r12 at
   8c7fbee, the ECO at cd72331's content, with no frozen stage rebuilt). One
   `make signoff` from an empty folder at one commit, which does both, has not
-  been made; it takes about 4 h 40 min. The base layers have no spare cells,
-  so the ECO changes every layer.
+  been made; it takes about 4 h 40 min.
 - Sign-off draws its mutants afresh for the patched RTL. Four survive (28 of
   30 caught, 18 of 20 in control), the same four mutations as release 1.0's
   survivors 11, 24, 98 and 102, and `make eco-proofs` proves again, with the
