@@ -163,3 +163,12 @@ eco-proofs: eco-source
 	  sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' proofs/$$proof.sby > $(ECO_WORK)/proofs/$$proof.sby; \
 	  sby -f -j 3 --prefix $(ECO_WORK)/proofs/$$proof $(ECO_WORK)/proofs/$$proof.sby || exit 1; \
 	done
+
+# Layout picture of release 1.1 for runs/
+.PHONY: eco-picture
+
+eco-picture: eco-layout
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(ECO_WORK)/routed.def openroad -no_splash -exit flow/scripts/picture.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LAYERS="OUTLINE M3 M4 M5 M6" PICTURE_DEF=$(ECO_WORK)/routed.def \
+	  PICTURE_PNG=$(ECO_WORK)/routed.png klayout -zz -r flow/scripts/picture.py
+	cp $(ECO_WORK)/routed.png runs/routed-1.1.png

@@ -174,7 +174,8 @@ Sign-off of release 1.1                     r21: SIGNOFF PASS (30 checks; antenn
                                             and record not applicable); frozen passes with the
                                             new flop and the five swept gates under except
 Release bars on release 1.1                 ``signoff run --release`` on r21's build: SIGNOFF PASS
-                                            (31 checks, the record among them)
+                                            (31 checks, the record among them), run before
+                                            signoff/pending gained its row release-1.1-one-run
 Own checks on the ECO database              r21: core_clk 333.1 ps insertion from the pin and
                                             63.6 ps skew; rx_clk 189.1 ps (SS) and 96.2 ps (FF),
                                             lane skew 0.5 ps, across lanes 16.6 and 14.4 ps;
@@ -197,6 +198,10 @@ Cone                                        3 changed registers and 1 new, each 
                                             cells; 22 boundary nets proved equal
 One run from an empty folder at one commit  not made (see The runs)
 ==========================================  =========================================================
+
+runs/routed-1.1.png is the routed block of release 1.1 (``make eco-picture``
+on r21's database), M3 to M6. At this scale it cannot be told from release
+1.0's picture.
 
 The pin-table comparison of ``make eco-views`` passed in r21. Run by hand on
 a copy of the table with one character changed in its third line, the same

@@ -64,7 +64,7 @@ and its port-register window, core_clk insertion from the pin and skew,
 utilization, the clock-domain crossings, static IR drop, DRC and LVS, the
 flow from synthesis to the GDS through make with an ECO stage on the routed
 block, and the hand-off views with their checks (doc/integration.rst).
-signoff/pending is empty, since nothing misses in release 1.0 or 1.1. The project's own checks
+signoff/pending has no sign-off row, since no check misses in release 1.0 or 1.1; its one row is the project's own open item of release 1.1 (below). The project's own checks
 (`make own-checks`, `make placed-timing`, the clock-slew check of the
 clock-tree stage and the views' clock and pin checks) were each seen to fail
 on a bad input.
@@ -130,7 +130,8 @@ content of commit cd72331.
 - Open: the two halves ran at different commits on one build folder (r12 at
   8c7fbee, the ECO at cd72331's content, with no frozen stage rebuilt). One
   `make signoff` from an empty folder at one commit, which does both, has not
-  been made; it takes about 4 h 40 min.
+  been made; it takes about 4 h 40 min. It stands in signoff/pending as
+  release-1.1-one-run.
 - Sign-off draws its mutants afresh for the patched RTL. Four survive (28 of
   30 caught, 18 of 20 in control), the same four mutations as release 1.0's
   survivors 11, 24, 98 and 102, and `make eco-proofs` proves again, with the
@@ -161,6 +162,7 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC of each mode with the tree propagated, LEF abstract, a Liberty model per corner, the pin table and the per-lane rx_clk report, with the models' clock insertion and the pins checked |
 | `make pin-order` | doc/pin_order.rst from the routed database |
 | `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks, then `make eco-signoff` |
+| `make eco-picture` | the layout picture of release 1.1 (runs/routed-1.1.png) |
 | `make eco-proofs` | release 1.0's proofs for the surviving mutants, read with the patched RTL |
 | `make eco-bench` | the patched copy's model tests and `signoff run --only lock,design,bench` on signoff/lacebark_cce_eco.toml |
 | `make eco-cone` | the changed registers and the cells of their cones, from the resynthesized patched copy and the routed block |
