@@ -102,6 +102,11 @@ r21          ECO, from    +5.2      0           +0.6      --          0      24,
              release                            at FF
              1.0 to
              sign-off
+r30          make         +5.2      0           +0.6      0           0      24,980        release-1.1.rst
+             signoff                            at FF
+             of 768c2f8,
+             release 1.0
+             half
 ===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -154,3 +159,7 @@ content of commit cd72331: its figures are its sign-off run's (SIGNOFF PASS),
 the overflow of its incremental global route was not read, and its area is
 sign-off's cell area and the macros. Three earlier attempts of its detailed
 route were stopped, and runs/release-1.1.rst says what they showed.
+r30 is ``make signoff`` of 768c2f8 from an empty build folder on a slower
+machine of the same kind. It rebuilt release 1.0 with the same databases and
+read SIGNOFF PASS on it, so its figures are release-1.0's. Its ECO half was
+stopped at the end of the session, before the ECO's sign-off run.

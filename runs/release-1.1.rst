@@ -32,7 +32,30 @@ Two runs share one build folder, which was empty at the start of the first.
   exited 0.
 
 One ``make signoff`` from an empty folder at one commit, which does both in
-one run, has not been made. It would take about 4 h 40 min.
+one run, has not been completed. It takes about 4 h 40 min on the machine of
+r12 and r21, and was tried once, on a slower machine of the same kind:
+
+* r30: ``make signoff SIGNOFF_ARGS=--record`` of 768c2f8 in a fresh clone with
+  an empty build folder, started at 20:06 UTC. Detailed routing took 3 h 16 min
+  53 s at 12 threads (32.0 GB), against 2 h 11 min in r12, with the same
+  violation counts after each pass (24,430 down to 0). 1_2_yosys.v,
+  3_place.odb, 6_final.odb (5636ae52872e5bb758cbd122976b5099a3ca7c49),
+  6_final.def and 6_final.v have the sums in runs/release-1.0.rst. The
+  sign-off run read SIGNOFF PASS (27 checks; lock was not applicable, since
+  the clone had no locked copy beside it, and record was written, with
+  runs/signoff.csv unchanged) at 4 h 41 min, and every own check then passed
+  with release-1.0's figures. The ECO half began at 4 h 47 min, and its cone
+  came out as below (3 changed registers and 1 new, 14 cells, 5 swept).
+  The ECO's patch and detailed route printed r21's lines
+  (169, 17, 8 and 0 violations, 760,572 vias, 1,114 of 1,114 clock nets and
+  117,155 fill cells kept) in 24 min 44 s of routing, and the ECO database
+  was written at 5 h 27 min. The run was still building the ECO's views,
+  ahead of eco-paths and the ECO's sign-off run, when the session ended and
+  stopped it at 5 h 45 min.
+
+On this machine the whole run would take about 6 h 40 min, longer than the
+six hours in which a session must land, so the item stays open in signoff/pending as
+release-1.1-one-run.
 
 The cone
 --------
@@ -196,7 +219,9 @@ New bench cases on release 1.0's RTL        sync_errors and reset_rx fail, the o
 Model of release 1.1                        pytest 24 of 24 on the patched model
 Cone                                        3 changed registers and 1 new, each proved by SAT; 14
                                             cells; 22 boundary nets proved equal
-One run from an empty folder at one commit  not made (see The runs)
+One run from an empty folder at one commit  not completed: r30 of 768c2f8 rebuilt release 1.0
+                                            and read SIGNOFF PASS, and was stopped in its ECO
+                                            half (see The runs)
 ==========================================  =========================================================
 
 runs/routed-1.1.png is the routed block of release 1.1 (``make eco-picture``

@@ -130,7 +130,11 @@ content of commit cd72331.
 - Open: the two halves ran at different commits on one build folder (r12 at
   8c7fbee, the ECO at cd72331's content, with no frozen stage rebuilt). One
   `make signoff` from an empty folder at one commit, which does both, has not
-  been made; it takes about 4 h 40 min. It stands in signoff/pending as
+  been completed. Run r30 of 768c2f8 rebuilt release 1.0 from an empty folder
+  with the same databases and read SIGNOFF PASS, with every own check
+  passing, and was stopped in its ECO half. On r30's machine detailed routing
+  alone took 3 h 17 min, so the whole run would take about 6 h 40 min there,
+  against 4 h 40 min on r12's. It stands in signoff/pending as
   release-1.1-one-run.
 - Sign-off draws its mutants afresh for the patched RTL. Four survive (28 of
   30 caught, 18 of 20 in control), the same four mutations as release 1.0's
