@@ -49,9 +49,10 @@ r12 and r21, and was tried once, on a slower machine of the same kind:
   The ECO's patch and detailed route printed r21's lines
   (169, 17, 8 and 0 violations, 760,572 vias, 1,114 of 1,114 clock nets and
   117,155 fill cells kept) in 24 min 44 s of routing, and the ECO database
-  was written at 5 h 27 min. The run was still building the ECO's views,
-  ahead of eco-paths and the ECO's sign-off run, when the session ended and
-  stopped it at 5 h 45 min.
+  was written at 5 h 27 min. The ECO's views followed. The session ended
+  before the ECO's sign-off run and its own checks had finished, and its end
+  stopped the run. Before that, ``make eco-picture`` on r30's ECO database
+  wrote a PNG byte for byte equal to runs/routed-1.1.png (r21's).
 
 On this machine the whole run would take about 6 h 40 min, longer than the
 six hours in which a session must land, so the item stays open in signoff/pending as
@@ -225,7 +226,7 @@ One run from an empty folder at one commit  not completed: r30 of 768c2f8 rebuil
 ==========================================  =========================================================
 
 runs/routed-1.1.png is the routed block of release 1.1 (``make eco-picture``
-on r21's database), M3 to M6. At this scale it cannot be told from release
+on r21's database), M3 to M6, and r30's ECO database gives the same file. At this scale it cannot be told from release
 1.0's picture.
 
 The pin-table comparison of ``make eco-views`` passed in r21. Run by hand on
