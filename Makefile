@@ -53,36 +53,20 @@ placed-timing: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# Full sign-off of both releases: release 1.0's flow to GDS and hand-off
-# views, the sign-off command and the project's own checks of what it does
-# not measure; then release 1.1's ECO on that database and its sign-off. The
-# two chains run side by side: the ECO's synthesis beside release 1.0's flow,
-# and the ECO's layout and views beside release 1.0's views, sign-off and own
-# checks. No stage's inputs or thread count change, so every database is the
-# one the sequential order builds. Release 1.1's sign-off starts only after
-# release 1.0's has ended, so with --record its figures are written last, as
-# before. Every step runs, and the target fails if any of them failed.
+# Full sign-off: the flow to GDS and the hand-off views, the sign-off command,
+# then the project's own checks of what it does not measure. Every step runs,
+# and the target fails if any of them failed.
 OWN_OUT := build/signoff/own
 OWN_PLACED := $(FLOW_RESULTS)/3_place.odb
 OWN_CHECKS := own-core-clock own-rx-lanes own-area own-reset-xcheck own-scan-shift
 
-.PHONY: signoff signoff-release signoff-run own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 
-signoff:
+signoff: views
 	status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-release eco-ready || status=1; \
-	if [ -e $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY) ]; then \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	else \
-	  echo "signoff: release 1.1's sign-off not run, since its layout failed"; status=1; \
-	fi; \
-	exit $$status
-
-# Release 1.0: the sign-off command, then the own checks, one at a time
-signoff-release: views
-	status=0; \
-	$(MAKE) --no-print-directory -j1 signoff-run || status=1; \
-	$(MAKE) --no-print-directory -j1 -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run

@@ -104,7 +104,7 @@ $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY) f
 # Hand-off views of release 1.1, by the same rule as release 1.0's
 ECO_VIEWS := $(ECO_WORK)/views
 
-.PHONY: eco-views eco-paths eco-ready eco-bench eco-signoff eco-signoff-run eco-own-checks
+.PHONY: eco-views eco-paths eco-bench eco-signoff eco-own-checks
 
 # The pin table must come out as committed for release 1.0, below its two
 # header lines, which name the database
@@ -143,16 +143,11 @@ eco-own-checks: eco-layout
 	$(MAKE) --no-print-directory -k own-checks FLOW_RESULTS=$(ECO_RESULTS) OWN_PLACED=$(FLOW_RESULTS)/3_place.odb \
 	  OWN_OUT=build/signoff/eco-own
 
-# Everything the sign-off of release 1.1 reads
-eco-ready: eco-views eco-paths
-
-# The sign-off command and the own checks side by side; both run, and the
-# target fails if either failed
-eco-signoff: eco-ready
-	$(MAKE) --no-print-directory -k -j2 eco-signoff-run eco-own-checks
-
-eco-signoff-run:
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco
+eco-signoff: eco-views eco-paths
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 # Proofs that the surviving mutants of the patched copy change nothing at the
 # ports: release 1.0's proofs, read with the patched RTL. Survivor 109 of
