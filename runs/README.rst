@@ -107,6 +107,11 @@ r30          make         +5.2      0           +0.6      0           0      24,
              of 768c2f8,
              release 1.0
              half
+r31          make         --        --          --        --          0      24,980        release-1.1.rst
+             signoff
+             of 925adfe,
+             ECO route
+             killed
 ===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -162,4 +167,9 @@ route were stopped, and runs/release-1.1.rst says what they showed.
 r30 is ``make signoff`` of 768c2f8 from an empty build folder on a slower
 machine of the same kind. It rebuilt release 1.0 with the same databases and
 read SIGNOFF PASS on it, so its figures are release-1.0's. Its ECO half was
-stopped at the end of the session, before the ECO's sign-off run.
+stopped at the end of the session, before the ECO's sign-off run. r31 is
+``make signoff`` of 925adfe from an empty build folder, with the ECO chain
+beside release 1.0's sign-off. It rebuilt release 1.0 with the same DEF and
+netlist (router violations 0, area as release-1.0's), and the ECO's detailed
+route was killed for lack of memory after its first pass; its sign-off
+figures were not read into this table.

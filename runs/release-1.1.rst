@@ -54,9 +54,28 @@ r12 and r21, and was tried once, on a slower machine of the same kind:
   stopped the run. Before that, ``make eco-picture`` on r30's ECO database
   wrote a PNG byte for byte equal to runs/routed-1.1.png (r21's).
 
-On this machine the whole run would take about 6 h 40 min, longer than the
-six hours in which a session must land, so the item stays open in signoff/pending as
-release-1.1-one-run.
+* r31: ``make signoff SIGNOFF_ARGS=--record`` of 925adfe, on a machine of
+  the same kind, in a fresh clone with an empty build folder, started at
+  20:19 UTC. At that commit make built release 1.1's ECO chain beside release
+  1.0's: the ECO's synthesis beside release 1.0's flow, and its cone, layout
+  and views beside release 1.0's views, sign-off run and own checks. Detailed
+  routing took 3 h 39 min 44 s at 12 threads (31.9 GB) with the same
+  violation counts. 1_2_yosys.v, 3_place.odb, 6_final.def and 6_final.v have
+  the sums in runs/release-1.0.rst. 6_final.odb has SHA-1
+  02ea0dcd07ae926197ef5f0a8e654098806836c3, where r30 had 5636ae52…, the
+  same value that runs/release-1.0.rst reports for a clean make of 8c7fbee
+  on another machine; the difference lies outside the DEF and the netlist
+  and was not traced further. The ECO's detailed route began at 4 h 57 min
+  and was killed by the kernel's OOM killer after its first pass (169
+  violations, as in r21) at 5 h 22 min: the router held 30.6 GB, and release
+  1.0's sign-off run beside it brought the machine's 47 GB to 210 MB free.
+  The next commit puts the sequential order back.
+
+On this machine the whole sequential run takes about 6 h 40 min, and even
+with the ECO's detailed route kept apart from every sign-off run it would
+take about 6 h 10 min. The item therefore stays open in signoff/pending as
+release-1.1-one-run. On a machine as fast as r12's the sequential run takes
+about 4 h 40 min.
 
 The cone
 --------
@@ -222,7 +241,8 @@ Cone                                        3 changed registers and 1 new, each 
                                             cells; 22 boundary nets proved equal
 One run from an empty folder at one commit  not completed: r30 of 768c2f8 rebuilt release 1.0
                                             and read SIGNOFF PASS, and was stopped in its ECO
-                                            half (see The runs)
+                                            half; r31 of 925adfe lost its ECO route to the
+                                            OOM killer (see The runs)
 ==========================================  =========================================================
 
 runs/routed-1.1.png is the routed block of release 1.1 (``make eco-picture``

@@ -134,8 +134,10 @@ content of commit cd72331.
   with the same databases and read SIGNOFF PASS, with every own check
   passing, and was stopped in its ECO half. On r30's machine detailed routing
   alone took 3 h 17 min, so the whole run would take about 6 h 40 min there,
-  against 4 h 40 min on r12's. It stands in signoff/pending as
-  release-1.1-one-run.
+  against 4 h 40 min on r12's. Run r31 of 925adfe built the ECO beside
+  release 1.0's sign-off, and the ECO's detailed route (30.6 GB) was killed
+  for lack of memory on the 47 GB machine, so the sequential order is back.
+  It stands in signoff/pending as release-1.1-one-run.
 - Sign-off draws its mutants afresh for the patched RTL. Four survive (28 of
   30 caught, 18 of 20 in control), the same four mutations as release 1.0's
   survivors 11, 24, 98 and 102, and `make eco-proofs` proves again, with the
