@@ -159,11 +159,20 @@ dict for {name type} $registers {
 }
 
 # Dead gates of the old cones
+# A net can reach the queue more than once (two registers on one old D net, a
+# gate that feeds two dead gates), so the queue holds names, and a net that is
+# already gone is passed over.
 set removed {}
-set queue $released
+set queue {}
+foreach net $released {
+  lappend queue [$net getName]
+}
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
   set driver NULL
   set loads 0
   foreach iterm [$net getITerms] {
@@ -185,7 +194,7 @@ while {[llength $queue]} {
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {$input ne "NULL" && [$iterm isInputSignal]} {
-        lappend queue $input
+        lappend queue [$input getName]
         dict set touched [$input getName] 1
       }
     }
