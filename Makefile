@@ -11,7 +11,7 @@ include flow/eco.mk
 # set the wall time, so they are listed first and the rest runs beside them.
 # The .WAIT (GNU make 4.4) keeps the other targets from taking every job slot
 # while the outline is written, which held Yosys back until a bench run ended.
-test ci: flow-outline .WAIT place early check-floorplan check-chains placed-timing model bench eco-bench coverage mutants
+test ci: flow-outline .WAIT place early check-floorplan check-chains placed-timing model bench eco-bench eco2-bench coverage mutants
 
 # Reference model, its cases and the occupancy study
 model:
@@ -58,6 +58,7 @@ early: place
 # and the target fails if any of them failed.
 OWN_OUT := build/signoff/own
 OWN_PLACED := $(FLOW_RESULTS)/3_place.odb
+OWN_SDC := flow/constraints/lacebark_cce.sdc
 OWN_CHECKS := own-core-clock own-rx-lanes own-area own-reset-xcheck own-scan-shift
 
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
@@ -67,6 +68,7 @@ signoff: views
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
@@ -81,7 +83,7 @@ own-core-clock: finish
 	mkdir -p $(OWN_OUT)
 	for reference in driver pin; do \
 	  REPORT_REFERENCE=$$reference REPORT_ODB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    REPORT_SDC=flow/constraints/lacebark_cce.sdc REPORT_OUT=$(OWN_OUT) openroad -no_splash -exit flow/scripts/report_core_clock.tcl || exit 1; \
+	    REPORT_SDC=$(OWN_SDC) REPORT_OUT=$(OWN_OUT) openroad -no_splash -exit flow/scripts/report_core_clock.tcl || exit 1; \
 	done
 
 # rx_clk arrival and capture slack at every capture flop, SS and FF

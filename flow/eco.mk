@@ -1,17 +1,32 @@
-# Release 1.1: the functional ECO on release 1.0's routed block, from the
-# project's root. eco/release-1.1.patch changes the RTL, bench and model of a
-# copy of the checkout under build/eco/src. The copy is synthesized with the
-# frozen synthesis script, and the changed registers' cones are copied into
-# the routed database, which keeps every other cell where it is.
+# Functional ECOs on a routed block, from the project's root. Release 1.1 is
+# eco/release-1.1.patch on release 1.0's routed block. Release 1.2 is
+# eco/release-1.2.patch on top of it, made on release 1.1's routed block by
+# the same rules, which a second make runs with the variables below set for
+# it (the eco2-* targets at the end). The patches change the RTL, bench,
+# model and constraints of a copy of the checkout under ECO_WORK/src. The copy
+# is synthesized with the frozen synthesis script, and the changed registers'
+# cones are copied into the routed database, which keeps every other cell
+# where it is.
 
-ECO_PATCH := eco/release-1.1.patch
+ECO_PATCHES := eco/release-1.1.patch
 ECO_WORK := build/eco
+ECO_NAME := eco
+ECO_LABEL := release-1.1
+ECO_BASE_LABEL := release-1.0
+ECO_BASE_RESULTS := $(FLOW_RESULTS)
+ECO_BASE_KEY := $(FLOW_FINISH_KEY)
+ECO_BASE_STAMP := $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY)
+ECO_SIGNOFF_CONFIG := signoff/lacebark_cce_eco.toml
+ECO_SDC := flow/constraints/lacebark_cce.sdc
 ECO_SOURCE := $(ECO_WORK)/src
 ECO_FLOW := $(ECO_WORK)/flow
 ECO_STAMPS := $(ECO_FLOW)/stamps
 ECO_RESULTS := $(ECO_FLOW)/results/asap7/lacebark_cce/base
 ECO_REPORTS := $(ECO_FLOW)/reports/asap7/lacebark_cce/base
 ECO_CONE := $(ECO_WORK)/cone
+# A later ECO's new cells and nets take this prefix behind eco_ and eco_net,
+# so that they cannot meet the names of an earlier ECO on the same block
+ECO_CONE_PREFIX :=
 # Pinned, since detailed routing repeats exactly only at a fixed thread
 # count, here the frozen detailed route's. The ECO's detailed route holds the
 # whole block, about 30 GB at 12 threads.
@@ -20,12 +35,15 @@ ECO_CORES ?= 12
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(ECO_FLOW) FLOORPLAN_DIR=$(abspath $(FLOW_OUTLINE)) NUM_CORES=$(ECO_CORES)
 
-ECO_INPUTS := $(ECO_PATCH) design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/cases/*)
+ECO_PATCH_ARGS = $(addprefix --patch ,$(ECO_PATCHES))
+ECO_INPUTS := $(ECO_PATCHES) design.json $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/cases/* flow/constraints/*)
 ECO_SOURCE_KEY := $(call flow_hash,eco-source,$(ECO_INPUTS) flow/scripts/eco_source.py)
-ECO_RTL_KEY := $(shell python3 flow/scripts/eco_source.py --patch $(ECO_PATCH) --rtl-key)
+ECO_RTL_KEY := $(shell python3 flow/scripts/eco_source.py $(ECO_PATCH_ARGS) --rtl-key)
 ECO_SYNTH_KEY := $(call flow_hash,$(ECO_RTL_KEY),flow/config.mk flow/scripts/synth_keep.tcl)
-ECO_CONE_KEY := $(call flow_hash,$(ECO_SYNTH_KEY) $(FLOW_FINISH_KEY),flow/scripts/eco_cone.py)
-ECO_PATCH_KEY := $(call flow_hash,$(ECO_CONE_KEY) $(ECO_CORES),flow/scripts/eco_patch.tcl)
+ECO_CONE_KEY := $(call flow_hash,$(ECO_SYNTH_KEY) $(ECO_BASE_KEY),flow/scripts/eco_cone.py)
+ECO_PATCH_KEY := $(call flow_hash,$(ECO_CONE_KEY) $(ECO_CORES) $(ECO_CONE_PREFIX),flow/scripts/eco_patch.tcl \
+  $(if $(ECO_CONE_PREFIX),flow/scripts/eco_cone_prefix.py))
+ECO_PATCH_CONE := $(if $(ECO_CONE_PREFIX),$(ECO_REPORTS)/cone_prefixed.json,$(ECO_CONE)/cone.json)
 ECO_LAYOUT_KEY := $(call flow_hash,$(ECO_PATCH_KEY),flow/scripts/eco_route.tcl flow/scripts/final_report_pre.tcl)
 
 .PHONY: eco-source eco-synth eco-cone eco-patch eco-layout
@@ -39,7 +57,7 @@ eco-layout: $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY)
 # The patched copy, with a design file that names its sources
 $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY):
 	rm -rf $(ECO_SOURCE) $(ECO_STAMPS)/source-*
-	python3 flow/scripts/eco_source.py --patch $(ECO_PATCH) --out $(ECO_SOURCE) --design $(ECO_WORK)/design.json
+	python3 flow/scripts/eco_source.py $(ECO_PATCH_ARGS) --out $(ECO_SOURCE) --design $(ECO_WORK)/design.json
 	mkdir -p $(ECO_STAMPS) && touch $@
 
 $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY) flow-outline
@@ -53,11 +71,11 @@ $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY) f
 ECO_LIBERTY = $$(ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib* | grep -v -e SRAM -e FAKE) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
-$(ECO_STAMPS)/cone-$(ECO_CONE_KEY): | $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY)
+$(ECO_STAMPS)/cone-$(ECO_CONE_KEY): | $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(ECO_BASE_STAMP)
 	rm -rf $(ECO_CONE) $(ECO_STAMPS)/cone-* $(ECO_STAMPS)/patch-* $(ECO_STAMPS)/layout-*
 	mkdir -p $(ECO_CONE)
-	python3 flow/scripts/eco_cone.py --frozen-rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil \
-	  --patched-rtlil $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil --frozen $(FLOW_RESULTS)/6_final.v \
+	python3 flow/scripts/eco_cone.py --frozen-rtlil $(ECO_BASE_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  --patched-rtlil $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil --frozen $(ECO_BASE_RESULTS)/6_final.v \
 	  --patched $(ECO_RESULTS)/1_2_yosys.v --liberty $(ECO_LIBERTY) --work $(ECO_CONE) \
 	  --json $(ECO_CONE)/cone.json --report $(ECO_CONE)/cone.txt
 	touch $@
@@ -69,9 +87,11 @@ $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY): | $(ECO_STAMPS)/cone-$(ECO_CONE_KEY) flow-
 	rm -f $(ECO_STAMPS)/patch-* $(ECO_STAMPS)/layout-* $(ECO_RESULTS)/eco_1_grt.odb $(ECO_RESULTS)/5_route.odb \
 	  $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_REPORTS)
-	sha1sum $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v > $(ECO_REPORTS)/eco_start_sums.txt
+	sha1sum $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.v > $(ECO_REPORTS)/eco_start_sums.txt
+	$(if $(ECO_CONE_PREFIX),python3 flow/scripts/eco_cone_prefix.py $(ECO_CONE)/cone.json --prefix $(ECO_CONE_PREFIX) \
+	  --out $(ECO_PATCH_CONE))
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_1_patch \
-	  ECO_CONE=$(abspath $(ECO_CONE)/cone.json) ECO_START=$(abspath $(FLOW_RESULTS)/6_final.odb)
+	  ECO_CONE=$(abspath $(ECO_PATCH_CONE)) ECO_START=$(abspath $(ECO_BASE_RESULTS)/6_final.odb)
 	test -e $(ECO_RESULTS)/eco_1_grt.odb
 	touch $@
 
@@ -95,13 +115,13 @@ $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY) f
 	  echo "$$pin" >> $(ECO_ACCESS_PINS); \
 	done
 	test -e $(ECO_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 	test -e $(ECO_RESULTS)/6_final.gds
 	touch $@
 
-# Hand-off views of release 1.1, by the same rule as release 1.0's
+# Hand-off views, by the same rule as release 1.0's
 ECO_VIEWS := $(ECO_WORK)/views
 
 .PHONY: eco-views eco-paths eco-bench eco-signoff eco-own-checks
@@ -109,66 +129,86 @@ ECO_VIEWS := $(ECO_WORK)/views
 # The pin table must come out as committed for release 1.0, below its two
 # header lines, which name the database
 eco-views: eco-layout
-	$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) FLOW_VIEWS=$(ECO_VIEWS)
+	$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) FLOW_VIEWS=$(ECO_VIEWS) FLOW_SDC=$(ECO_SDC)
 	tail -n +3 doc/pin_order.rst > $(ECO_VIEWS)/checks/pin_order_release.body
 	tail -n +3 $(ECO_VIEWS)/pin_order.rst | cmp - $(ECO_VIEWS)/checks/pin_order_release.body
-	echo "PASS pin table of release 1.1 equals release 1.0's"
+	echo "PASS pin table of $(ECO_LABEL) equals release 1.0's"
 
 # Worst paths through the new cells and every rerouted net, before and after, at SS and FF
 ECO_PATHS := $(ECO_WORK)/paths
 
 eco-paths: eco-layout
 	rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
-	openroad -python -exit flow/scripts/eco_rerouted.py $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
+	openroad -python -exit flow/scripts/eco_rerouted.py $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
 	  --nets $(ECO_PATHS)/rerouted_nets.txt --cells $(ECO_PATHS)/new_cells.txt
-	for mode in func shift; do for corner in slow fast; do for side in release-1.0:$(FLOW_RESULTS) release-1.1:$(ECO_RESULTS); do \
+	for mode in func shift; do for corner in slow fast; do for side in $(ECO_BASE_LABEL):$(ECO_BASE_RESULTS) $(ECO_LABEL):$(ECO_RESULTS); do \
 	  SIGNOFF_MODE=$$mode REPORT_LABEL=$${side%%:*} REPORT_ODB=$${side#*:}/6_final.odb REPORT_SPEF=$${side#*:}/6_final.spef \
-	    REPORT_SDC=flow/constraints/lacebark_cce.sdc REPORT_CORNER=$$corner REPORT_NETS=$(ECO_PATHS)/rerouted_nets.txt \
+	    REPORT_SDC=$(ECO_SDC) REPORT_CORNER=$$corner REPORT_NETS=$(ECO_PATHS)/rerouted_nets.txt \
 	    REPORT_CELLS=$(ECO_PATHS)/new_cells.txt REPORT_OUT=$(ECO_PATHS) openroad -no_splash -exit flow/scripts/eco_report.tcl \
 	    > $(ECO_PATHS)/$${side%%:*}_$${corner}_$$mode.log 2>&1 || { tail -5 $(ECO_PATHS)/$${side%%:*}_$${corner}_$$mode.log; exit 1; }; \
 	done; done; done
 	cat $(ECO_PATHS)/eco_summary_*.txt
 	grep -h '^PASS' $(ECO_PATHS)/*.log
 
-# Sign-off of release 1.1, and the project's own checks on its database. The
-# utilization is read on release 1.0's placed database, since the ECO places
+# Sign-off of the release, and the project's own checks on its database. The
+# utilization is read on release 1.0's placed database, since an ECO places
 # only its new cells.
-ECO_SIGNOFF_CONFIG := signoff/lacebark_cce_eco.toml
-
 eco-bench: eco-source
 	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco-bench
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(ECO_NAME)-bench
 
 eco-own-checks: eco-layout
 	$(MAKE) --no-print-directory -k own-checks FLOW_RESULTS=$(ECO_RESULTS) OWN_PLACED=$(FLOW_RESULTS)/3_place.odb \
-	  OWN_OUT=build/signoff/eco-own
+	  OWN_OUT=build/signoff/$(ECO_NAME)-own OWN_SDC=$(ECO_SDC)
 
 eco-signoff: eco-views eco-paths
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(ECO_NAME) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # Proofs that the surviving mutants of the patched copy change nothing at the
-# ports: release 1.0's proofs, read with the patched RTL. Survivor 109 of
-# release 1.0 is caught by the patched bench.
+# ports: release 1.0's proofs, read with the patched RTL and its mutated
+# modules. Survivor 109 of release 1.0 is caught by release 1.1's bench.
 ECO_PROOFS := mutant_11 mutant_24 mutant_98 mutant_102
 
 .PHONY: eco-proofs
 
 eco-proofs: eco-source
-	python3 proofs/mutate.py build/proofs/src
-	mkdir -p $(ECO_WORK)/proofs
+	python3 proofs/mutate.py --root $(ECO_SOURCE) $(ECO_WORK)/proofs/src
 	for proof in $(ECO_PROOFS); do \
-	  sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' proofs/$$proof.sby > $(ECO_WORK)/proofs/$$proof.sby; \
+	  sed -e 's|^rtl/|$(ECO_SOURCE)/rtl/|' -e 's|build/proofs/src/|$(ECO_WORK)/proofs/src/|' proofs/$$proof.sby \
+	    > $(ECO_WORK)/proofs/$$proof.sby; \
 	  sby -f -j 3 --prefix $(ECO_WORK)/proofs/$$proof $(ECO_WORK)/proofs/$$proof.sby || exit 1; \
 	done
 
-# Layout picture of release 1.1 for runs/
+# Layout picture of the release for runs/
+ECO_PICTURE := runs/routed-1.1.png
+
 .PHONY: eco-picture
 
 eco-picture: eco-layout
 	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(ECO_WORK)/routed.def openroad -no_splash -exit flow/scripts/picture.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LAYERS="OUTLINE M3 M4 M5 M6" PICTURE_DEF=$(ECO_WORK)/routed.def \
 	  PICTURE_PNG=$(ECO_WORK)/routed.png klayout -zz -r flow/scripts/picture.py
-	cp $(ECO_WORK)/routed.png runs/routed-1.1.png
+	cp $(ECO_WORK)/routed.png $(ECO_PICTURE)
+
+# Release 1.2 on release 1.1's routed block. Its layout targets first build
+# release 1.1's, which the second make reads as its base.
+ECO2 = $(MAKE) --no-print-directory ECO_PATCHES="eco/release-1.1.patch eco/release-1.2.patch" ECO_WORK=build/eco2 \
+  ECO_NAME=eco2 ECO_CONE_PREFIX=r12 ECO_LABEL=release-1.2 ECO_BASE_LABEL=release-1.1 ECO_BASE_RESULTS=$(ECO_RESULTS) \
+  ECO_BASE_KEY=$(ECO_LAYOUT_KEY) ECO_BASE_STAMP=$(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY) \
+  ECO_SIGNOFF_CONFIG=signoff/lacebark_cce_eco2.toml ECO_SDC=build/eco2/src/flow/constraints/lacebark_cce.sdc \
+  ECO_PICTURE=runs/routed-1.2.png ECO_PROOFS="$(ECO2_PROOFS)"
+# Release 1.2's survivors 11, 25, 104 and 111 are release 1.0's 11, 24, 102
+# and 109, and release 1.0's 98 is caught.
+ECO2_PROOFS := mutant_11 mutant_24 mutant_102 mutant_109
+ECO2_LAYOUT_TARGETS := eco2-cone eco2-patch eco2-layout eco2-views eco2-paths eco2-own-checks eco2-signoff eco2-picture
+
+.PHONY: eco2-source eco2-synth eco2-bench eco2-proofs $(ECO2_LAYOUT_TARGETS)
+
+eco2-source eco2-synth eco2-bench eco2-proofs:
+	$(ECO2) $(patsubst eco2-%,eco-%,$@)
+
+$(ECO2_LAYOUT_TARGETS): eco-layout
+	$(ECO2) $(patsubst eco2-%,eco-%,$@)

@@ -151,6 +151,7 @@ check-floorplan: place
 # counted from the pins (checks/), or if a pin is off the side, layer or place
 # that pins.tcl gives it.
 FLOW_VIEWS := build/views
+FLOW_SDC := flow/constraints/lacebark_cce.sdc
 FLOW_VIEW_CHECKS := $(FLOW_VIEWS)/checks
 FLOW_VIEW_LOGS := $(FLOW_VIEWS)/logs
 flow_libs = $$($(FLOW_ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -168,13 +169,13 @@ views: finish
 	    typical) libs="$(call flow_libs,TC_NLDM_LIB_FILES) $(call flow_libs,ADDITIONAL_LIBS)" ;; \
 	  esac; \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(FLOW_VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    VIEW_SDC=flow/constraints/lacebark_cce.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(FLOW_SDC) VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    openroad -no_splash -exit flow/scripts/views.tcl $(call flow_view_log,model_$$corner); \
 	done
 	for mode in func shift; do \
 	  VIEW_MODE=$$mode VIEW_LIBS_SLOW="$(call flow_libs,SLOW_LIB_FILES)" VIEW_LIBS_FAST="$(call flow_libs,FAST_LIB_FILES)" \
 	    VIEW_DIR=$(FLOW_VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    VIEW_SDC=flow/constraints/lacebark_cce.sdc \
+	    VIEW_SDC=$(FLOW_SDC) \
 	    openroad -no_splash -exit flow/scripts/views_sdc.tcl $(call flow_view_log,sdc_$$mode); \
 	done
 
@@ -186,10 +187,10 @@ views: finish
 
 # Clock reports counted from the pins, as the models count, and the models held to them
 	for corner in slow typical fast; do \
-	  $(FLOW_REPORT_FINAL) REPORT_CORNER=$$corner REPORT_SDC=flow/constraints/lacebark_cce.sdc REPORT_OUT=$(FLOW_VIEW_CHECKS) \
+	  $(FLOW_REPORT_FINAL) REPORT_CORNER=$$corner REPORT_SDC=$(FLOW_SDC) REPORT_OUT=$(FLOW_VIEW_CHECKS) \
 	    REPORT_REFERENCE=pin openroad -no_splash -exit flow/scripts/report_core_clock.tcl \
 	    $(call flow_view_log,core_clock_pin_$$corner); \
-	  $(FLOW_REPORT_FINAL) REPORT_CORNER=$$corner REPORT_SDC=flow/constraints/lacebark_cce.sdc REPORT_OUT=$(FLOW_VIEW_CHECKS) \
+	  $(FLOW_REPORT_FINAL) REPORT_CORNER=$$corner REPORT_SDC=$(FLOW_SDC) REPORT_OUT=$(FLOW_VIEW_CHECKS) \
 	    FLOW_NO_DRIVING_CELL=1 openroad -no_splash -exit flow/scripts/report_rx_lanes.tcl \
 	    $(call flow_view_log,rx_lanes_pin_$$corner); \
 	done
@@ -203,4 +204,4 @@ views: finish
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/lacebark_cce.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/lacebark_cce.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/lacebark_cce.spef
-	cp flow/constraints/lacebark_cce.sdc $(FLOW_VIEWS)/lacebark_cce.sdc
+	cp $(FLOW_SDC) $(FLOW_VIEWS)/lacebark_cce.sdc

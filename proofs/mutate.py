@@ -46,11 +46,12 @@ MUTANTS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path, help="folder for the mutated files")
+    parser.add_argument("--root", type=Path, default=ROOT, help="the checkout, or a patched copy, that holds rtl/")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
     for name, (path, original, mutated) in MUTANTS.items():
-        text = (ROOT / path).read_text()
+        text = (args.root / path).read_text()
         count = text.count(original)
         if count != 1:
             print(f"FAIL mutate {name}: the line to change is found {count} times in {path}")

@@ -102,5 +102,24 @@ foreach cell [names_in [setting REPORT_CELLS]] {
   puts $stream [format "  clock of %s on %s: %.1f ps; the leaf's %d other sinks %.1f to %.1f ps" $cell \
     [get_full_name $net] [arrival $clock_pin] [llength $others] [lindex $others 0] [lindex $others end]]
 }
+
+# The scan enable, held constant by every mode before release 1.2
+foreach delay {max min} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    puts $stream "  scan_en $delay: no path timed"
+    continue
+  }
+  set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
+  }
+  set points [get_property $path points]
+  puts $stream [format "  scan_en %s: slack %.1f ps at %s, %.1f ps from the port" $delay [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] \
+    [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]]
+}
 close $stream
 puts "PASS eco_paths $label $corner $mode"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Patched copy of the checkout for the release 1.1 ECO, and its design file."""
+"""Patched copy of the checkout for a functional ECO, and its design file."""
 
 import argparse
 import hashlib
@@ -10,31 +10,35 @@ import sys
 import tempfile
 from pathlib import Path
 
-COPIED = ["rtl", "tb", "model", "tests", "design.json"]
+COPIED = ["rtl", "tb", "model", "tests", "design.json", "flow/constraints"]
 
 
-def apply(patch_path, out):
-    """Copy the checkout's sources into out and apply the patch there."""
+def apply(patch_paths, out):
+    """Copy the checkout's sources into out and apply the patches there, in order."""
     for name in COPIED:
         source = Path(name)
         if source.is_dir():
             shutil.copytree(source, out / name, ignore=shutil.ignore_patterns("__pycache__"))
         else:
+            (out / name).parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(source, out / name)
-    with open(patch_path) as patch:
-        run = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(out)],
-                             stdin=patch, capture_output=True, text=True)
-    if run.returncode != 0:
-        print(run.stdout + run.stderr, end="", file=sys.stderr)
-        sys.exit(f"eco_source: {patch_path} does not apply")
-    return run.stdout
+    output = ""
+    for patch_path in patch_paths:
+        with open(patch_path) as patch:
+            run = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(out)],
+                                 stdin=patch, capture_output=True, text=True)
+        if run.returncode != 0:
+            print(run.stdout + run.stderr, end="", file=sys.stderr)
+            sys.exit(f"eco_source: {patch_path} does not apply")
+        output += run.stdout
+    return output
 
 
-def rtl_key(patch_path):
+def rtl_key(patch_paths):
     """A hash of the patched RTL, so that a change of the bench or model alone leaves the layout as it is."""
     digest = hashlib.sha256()
     with tempfile.TemporaryDirectory() as scratch:
-        apply(patch_path, Path(scratch))
+        apply(patch_paths, Path(scratch))
         for path in sorted((Path(scratch) / "rtl").rglob("*.sv")):
             digest.update(str(path.relative_to(scratch)).encode())
             digest.update(path.read_bytes())
@@ -43,7 +47,7 @@ def rtl_key(patch_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", action="append", required=True, help="applied in the order given")
     parser.add_argument("--out")
     parser.add_argument("--design")
     parser.add_argument("--rtl-key", action="store_true", help="print the key of the patched RTL and stop")
