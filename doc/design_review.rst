@@ -153,4 +153,46 @@ specification.
      - The note on release 1.0 gave a skip that ends when the next preamble has passed, and a 520-cycle rule that loses a frame start with a late lane or with rows sent after the reset.
      - low
      - The note gives the skip's 259 cycles after the window closes, and asks for no row after the reset and the frame start at least 523 cycles after it.
-     - the specification (Release 1.0); the reset_rx cases fail on release 1.0's RTL (runs/release-1.1.rst)
+     - the specification (Earlier releases); the reset_rx cases fail on release 1.0's RTL (runs/release-1.1.rst)
+
+Release 1.2
+-----------
+
+The release 1.2 change (the per-lane skip after a good row code and the guard
+after a sync-error window, in Lacebark-CCE ports and registers) was reviewed
+the same way, with the specification, the plan and eco/release-1.2.patch as
+input. The review drove the window logic and the whole block with directed
+cases and with 220 random streams against a model of the rewritten Sensor link
+(skew that changes from row to row, end codes four or more words after the
+last pixel, spoiled rows, preambles in pixel words and in the blanking, starts
+in mid-row, rx_rst_n), and found no mismatch there. It found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - In a first draft a window dropped in the guard started the guard again. A false preamble in the pixel words of a spoiled row then carried the guard over the next row code, and if that row's code word was spoiled too, the row was lost without a count, out_row of every later row was one short, and at FRAME_TIMEOUT 2 the frame timed out. Release 1.1 counted that row.
+     - medium
+     - A dropped window leaves the skip and the guard running (the RTL's judged term), and the specification says so.
+     - bench +test=sync_errors,false_code (after a counted false code word at cycle 280, whose guard ends at 542, one at 530 is dropped and one at 780 counts, and the row after it is out_row 3; a dropped window does not restart the frame timeout); model test_guard_after_a_bad_window
+   * - R12-2
+     - A false code word equal to the row's code on the lane whose real code word is the latest of the window opens a good window, and that lane's words are taken four words early with no sync error, where Known limitations said the row is lost.
+     - low
+     - Stated in Known limitations; the behaviour dates from release 1.0.
+     - not tested; the specification (Known limitations)
+   * - R12-3
+     - Before lock, with skewed lanes, the late lanes' real code words after a false window form a second window, a second sync error, where Known limitations said the lost code words add none.
+     - low
+     - Stated in Known limitations.
+     - not tested; the specification (Known limitations)
+   * - R12-4
+     - The plan still said that the lanes search only between rows and listed no FIFO tag for a dropped window.
+     - low
+     - The plan's Sensor port section describes the per-lane skip, the guard and the dropped-window tag.
+     - the plan (Sensor port)

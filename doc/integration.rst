@@ -15,16 +15,20 @@ views below (runs/release-1.0.rst). Figures that involve an SRAM rest on the
 SRAMs' typical-only views and are estimates.
 
 Release 1.1 corrects two points of the sensor interface (FRAME_TIMEOUT 0 and
-1, and the search for a preamble after rx_rst_n), as Lacebark-CCE ports and
-registers describes under Release 1.0. It is a functional ECO on release
-1.0's routed block, so its outline, pins, pin order, grid and clock trees are
-release 1.0's, and ``make eco-views`` writes its views by the same rule into
-build/eco/views and fails unless its pin table equals release 1.0's. Its own
-sign-off configuration reads SIGNOFF PASS (runs/release-1.1.rst), and its
-setup and hold margins, clock insertion and skew, and per-lane rx_clk
-arrivals equal release 1.0's figures below. The views below are release
-1.0's, and those of release 1.1 are built the same way. Firmware for release
-1.0 runs unchanged on 1.1.
+1, and the search for a preamble after rx_rst_n). It is a functional ECO on
+release 1.0's routed block, so its outline, pins, pin order, grid and clock
+trees are release 1.0's, and ``make eco-views`` writes its views by the same
+rule into build/eco/views and fails unless its pin table equals release 1.0's.
+Its own sign-off configuration reads SIGNOFF PASS (runs/release-1.1.rst), and
+its setup and hold margins, clock insertion and skew, and per-lane rx_clk
+arrivals equal release 1.0's figures below. The views below are release 1.0's,
+and those of release 1.1 are built the same way.
+
+Release 1.2 changes the search once more, so that an end code right after a
+row's last pixel and a row code after a false code word in the blanking are
+both taken. Lacebark-CCE ports and registers gives the sensor link of release
+1.2, and under Earlier releases how releases 1.1 and 1.0 differ. Firmware for
+release 1.0 runs unchanged on 1.1 and 1.2.
 
 Placement
 ---------
@@ -101,12 +105,22 @@ out_data, out_valid, marks,     output delay 450 ps at core_clk
 out_row
 out_ready                       input delay 500 ps at core_clk
 APB inputs and outputs          4 ns at apb_clk, each way
-scan_en, scan_in, scan_out      30% of the clock period
+scan_in, scan_out               30% of the clock period
+scan_en                         0 in func mode; in shift, 3 ns after core_clk (see below)
 rx_rst_n, core_rst_n,           asynchronous, no input delay; 1.0 ns from the pin to each
 apb_rst_n                       synchronizer
 ==============================  ==============================================================
 
 In shift mode every timed port's budget is 30% of the 10 ns period.
+
+scan_en must reach every scan flop and clock gate before the capture pulse that
+follows the shift, and again before the first shift pulse after it. Release
+1.2 times it in the shift mode, where it is no longer held by case analysis,
+from the same core_clk edge for the flops of all three clocks, so the tester
+must pulse the three clock pins together. Releases 1.0 and 1.1 hold scan_en at
+1 in shift and at 0 in func, so their sign-off times no path from it. The
+timing models of every release are written in func mode, with scan_en at 0, so
+they have no scan_en arc; runs/release-1.2.rst gives the measured scan_en paths.
 
 The rx_data window is what the PHY must meet at the block's pins. A lane's
 data may change only between 150 and 650 ps after each rising edge of rx_clk
@@ -131,8 +145,9 @@ core_rst_n  south     the core, registers and counters; APB accesses end with PS
 apb_rst_n   north     the APB slave; registers keep their values
 ==========  ========  ==============================================================
 
-After any reset the engine waits for a frame-start code from the sensor, so no
-partial frame is sent. SRAM contents, and with them the offset table, survive
+After rx_rst_n or core_rst_n the engine waits for a frame-start code from the
+sensor, so no partial frame is sent. apb_rst_n leaves an open frame running,
+and its rows are sent. SRAM contents, and with them the offset table, survive
 every reset.
 
 Programming

@@ -79,6 +79,9 @@ Word        Value
 5 to 260    the 256 pixel words of the row (none after 0xA00)
 ==========  ==========================================================
 
+The blanking words other than the preamble may hold any value, subject to
+Known limitations.
+
 ============  =======================================================
 Code word     Meaning
 ============  =======================================================
@@ -90,34 +93,49 @@ Code word     Meaning
 ============  =======================================================
 
 A lane searches for the preamble only between rows, because pixel words can
-hold the same values. Each lane takes its own cycle of the code word, and the
-lanes are aligned to the latest one. Lanes may be skewed by up to three words
-from the earliest lane. The code window of a row closes three cycles after the
-first lane's code word. The window is a sync error when any lane has not
-sent its code word by then, when a code word has a nonzero low byte or an
-upper nibble other than 8, 9, 0xA, 0xC or 0xD, or when the lanes' code words
-differ. After every window, except a good 0xA00, no report is taken in the 259
-cycles after the window closes, so that pixel data is never taken for a
-preamble. A code word is taken again from 263 cycles after the first lane's
-code word of the window, which leaves the 256 words of the row behind, for a
-lane up to three words late as well.
+hold the same values. Each lane reports its code word in the rx_clk cycle that
+captures it, and the lanes are aligned to the latest one. Lanes may be skewed
+by up to three words from the earliest lane, and the skew may change from row
+to row provided every lane keeps the 16 words of blanking given below. A code
+window opens at the earliest lane's code word (cycle t0), takes every lane that
+reports in cycles t0 to t0+3, and closes at t0+3. A lane whose code word came
+at t0+k (k = 0 to 3) has its 256 pixel words at t0+k+1 to t0+k+256. The window
+is a sync error when any lane has not sent its code word by its close, when a
+code word has a nonzero low byte or an upper nibble other than 8, 9, 0xA, 0xC
+or 0xD, or when the lanes' code words differ.
 
-The search after rx_rst_n is the one exception. The link is locked by the first
-good row code (0x800, 0x900, 0xC00 or 0xD00) after the reset, whether or not a
-frame is open to take its row. Until then a
-sync-error window is followed by no skip, and reports are taken again from the
-second cycle after the window closes. A reset that ends in mid-row can make a
-lane take pixel words for a preamble, and a skip at that point could swallow
-the next frame-start code with its whole frame. Each such window is still a
-sync error, counted even with no frame open. A good 0xA00 does not lock the
-link.
+After a good row code (0x800, 0x900, 0xC00 or 0xD00) each lane skips its own
+pixel words, and no report of the lane is taken until they have passed. Lane k
+takes a code word again from cycle t0+k+260, the first whose whole preamble
+follows its last pixel word. A preamble may therefore start in the word right after a lane's
+last pixel word (a frame-end code word 4 words after the last pixel word is
+taken), and the pixel words of a row that is taken are never searched. A good
+0xA00 is followed by no skip.
+
+Once the link is locked, a sync-error window is followed by a guard that lasts
+259 cycles after the window closes. In the guard the lanes go on searching and
+windows still form, but only a good window (a good row code or a good 0xA00) is
+taken, and it acts as it would outside the guard. Any other window in the
+guard is dropped without effect. It is not a sync error, drops no row, does not
+restart the frame timeout, is not counted in out_row and leaves the guard as it
+is. The guard keeps the pixel words of a row whose code word was spoiled from
+adding sync errors.
+
+The link is locked by the first good row code after rx_rst_n, whether or not a
+frame is open to take its row. A good 0xA00 does not lock it. Until then a
+sync-error window is followed by no guard, and reports are taken again from
+the second cycle after the window closes. A reset that ends in mid-row can
+make a lane take pixel words for a preamble. Each such window is still a sync
+error, counted even with no frame open.
 
 The sensor must keep at least 16 words of blanking between the last pixel word
 of a row and the first pixel word of the next one, the preamble included, and
 must send the frame-end code within 200 rx_clk cycles of the last pixel of the
 frame's last row. Each frame must start with at least one shielded row, or else
-leave a gap at least 144 words long before its frame-start preamble. This repays
-the backlog that sink stalls build up at rx_clk +100 ppm (see Output).
+leave at least 144 words of blanking between the last pixel word of the
+previous frame and the first pixel word of its first row, the preamble
+included. This repays the backlog that sink stalls build up at rx_clk +100 ppm
+(see Output).
 
 Rows and frames
 ---------------
@@ -125,19 +143,26 @@ Rows and frames
 A frame opens at a frame-start code (0xC00 or 0xD00) while CTRL.ENABLE is 1.
 At that point the block samples HIT_THRESHOLD, CLIP_LIMIT, UPDATE_WEIGHTS,
 CTRL.UPDATE_ENABLE, CTRL.BANDING_ENABLE and FRAME_TIMEOUT, and keeps these
-values for the whole frame. A register write in the same cycle as the frame
-opens is not seen until the next frame. A frame holds shielded rows first, then
-image rows.
+values for the whole frame. A register write whose setup phase comes 10 ns or
+more before the rx_clk edge that captures the frame-start code word is seen by
+that frame, and one that comes 10 ns or more after that edge is not. A write in
+between applies to the whole frame or to none of it. A frame holds shielded
+rows first, then image rows.
 
 Rows are handled as follows.
 
 * A shielded row updates the offsets and is not sent east.
 * An image row is corrected, updates the offsets, and is sent east. If the row
-  buffer that it needs is still being read out, the row is dropped whole: it
-  still updates the offsets but none of its words is sent, DROPPED_ROW_COUNT
-  increments and STATUS.ROW_OVERRUN is set.
-* A row cut short by rx_rst_n, by a lost word (FIFO_OVERFLOW) or by the frame
-  timeout is not sent. The offset updates of the words it had delivered stay.
+  buffer that it needs is still being read out (all three row buffers hold
+  rows that have not been read out), the row is dropped whole: it still
+  updates the offsets but none of its words is sent, DROPPED_ROW_COUNT
+  increments and STATUS.ROW_OVERRUN is set. The drop is decided and counted
+  when the row starts, so a dropped row that is then cut short still counts in
+  DROPPED_ROW_COUNT.
+* A row cut short by rx_rst_n or by the frame timeout is not sent. The offset
+  updates of the words it had delivered stay.
+* A row that loses a word (FIFO_OVERFLOW) is not sent either, and its words
+  after the lost one still update offsets (see STATUS).
 * A row code (0x800 or 0x900) with no open frame is ignored.
 * A shielded row after an image row of the same frame is a sync error. The row
   is ignored and the frame stays open.
@@ -147,9 +172,9 @@ Every sync error sets STATUS.SYNC_ERROR and increments SYNC_ERROR_COUNT.
 
 out_row gives each sent row's position in its frame: the number of code windows
 of the frame before this row, counting its shielded rows, image rows, and rows
-lost to sync errors, overruns or lost words. The frame-start row is row 0. The
-count wraps at 8192. A sink can therefore place every row even when rows are
-dropped.
+lost to sync errors, overruns or lost words, but no window dropped in a guard
+(see Sensor link). The frame-start row is row 0. The count wraps at 8192. A
+sink can therefore place every row even when rows are dropped.
 
 out_frame_start is set on the first word of the first image row that is sent
 in the frame, which is not always the frame's first image row.
@@ -166,13 +191,14 @@ A frame also closes, with a sync error and without out_frame_end, on any of:
   core_clk cycles of the previous one.
 
 Every code window restarts the timer, a sync-error window as well as a row
-code, and the timer runs on through a row's words. FRAME_TIMEOUT x 256 must
-therefore exceed the longest spacing of code windows in a frame, blanking and
-the frame-end code included. For example, at FRAME_TIMEOUT 2 (513 cycles) rows
-272 cycles apart keep the frame open. A row code 548 cycles after the previous
-one finds the frame closed and is ignored, unless a sync-error window came 263
-to 285 cycles after the previous code word. That window restarts the timer, and
-its skip has ended by cycle 548.
+code, except a window dropped in a guard. The timer runs on through a row's
+words. FRAME_TIMEOUT x 256 must therefore exceed the longest spacing of code
+windows in a frame, blanking and the frame-end code included. For example, at
+FRAME_TIMEOUT 2 (513 cycles) rows 272 cycles apart keep the frame open. A row
+code 548 cycles after the previous one finds the frame closed and is ignored,
+unless a sync-error window came 260 to 512 cycles after the previous code word.
+That window restarts the timer, and the row code is taken even if it comes in
+the guard that follows.
 
 FRAME_TIMEOUT 0 and 1 act as 2, because 513 cycles is the shortest timeout
 that exceeds the least spacing of two row codes (272 cycles). The register
@@ -216,8 +242,9 @@ rows, rows dropped by an overrun and rows cut short all count. A row lost
 before its first word, such as one whose code window was a sync error, does
 not. Because r runs through every value from 0 to 2^w - 1 over 2^w rows, the
 mean step is d / 2^w with no dead band, and a column with a constant input
-settles at exactly 16 p. For example, with w = 6, o = 1600 and p = 101, d = 16
-and the offset rises by one LSB in 16 rows of every 64 until it reaches 1616.
+settles at exactly 16 p. For example, with w = 6, o = 1600 and p = 101, d = 16,
+so the offset first rises by one LSB in 16 rows of every 64, then more slowly
+as d falls, and reaches 1616 within 224 rows.
 An update is written back before the same column is read in the next row.
 
 **Segment statistic.** A segment is 16 consecutive words (256 columns), so a
@@ -258,9 +285,15 @@ and the sink must not act on them.
 
 With the sink always ready, a row leaves at one beat a cycle, and its first
 beat leaves at most 48 core_clk cycles after the rx_clk edge that captured the
-row's last pixel. The sink may hold out_ready low for up to 16 cycles in every
-row without any row being dropped, provided the sensor keeps to the blanking
-rules above. Longer stalls end in dropped rows (ROW_OVERRUN).
+row's last pixel. Any time for which rx_clk stands still during the four cycles
+after that edge is added to this bound. If rx_clk stops between a frame's last
+pixel and its end code, the last row carries out_frame_end only if the end code
+reaches the block before that row's last beat is offered.
+
+The sink may hold out_ready low for up to 16 of the cycles in which a row's
+beats are offered, in every row, without any row being dropped, provided the
+sensor keeps to the blanking rules above. Longer stalls end in dropped rows
+(ROW_OVERRUN).
 
 Resets
 ------
@@ -273,27 +306,35 @@ Reset         Effect
 ============  ====================================================================
 rx_rst_n      Clears the sensor port. The core drops the row in progress (its
               offset updates so far stay), and an open frame closes with a sync
-              error. Rows already complete in the row buffers are still sent.
-              After the reset the lanes search for a preamble, and the engine
-              waits for a frame-start code. Until the link is locked, a
-              sync-error window is followed by no skip (see Sensor link), so
-              false preambles in the rest of the row do not hide the next
-              frame start (see Known limitations for the exceptions).
+              error. A row whose last pixel word (on its latest lane) was
+              captured at least 16 rx_clk cycles before the pin falls is still
+              sent, and one captured nearer may be sent or dropped. After the
+              reset the lanes search for a preamble, and a preamble whose code
+              word comes four or more rx_clk cycles after the pin rises is
+              taken. The engine waits for a frame-start code, and until the
+              link is locked a sync-error window is followed by no guard (see
+              Sensor link).
 core_rst_n    Clears the core: registers to their reset values, counters and
               STATUS to 0, every row in flight. out_valid is 0 from the third
               core_clk edge after the pin falls until a new row is ready. While
               the core is in reset the sensor port discards every word, and
-              every APB access ends with PSLVERR. Offset table contents are
+              every APB access ends with PSLVERR. The sensor port keeps its
+              preamble search and link lock, and takes words again from the
+              first rx_clk cycle after the pin rises. Offset table contents are
               kept. After the reset the engine waits for a frame-start code.
 apb_rst_n     Clears the APB slave. apb_pready is 0 while the slave is in reset.
               A transfer in progress is abandoned: a write that had already
-              been passed to the core may or may not be performed. Registers
-              keep their values.
+              been passed to the core may or may not be performed. The master
+              must drop apb_psel while the pin is low, because the slave starts
+              a transfer on apb_psel and would carry out a held one after the
+              reset. Registers keep their values, and an open frame goes on
+              with its rows sent.
 ============  ====================================================================
 
-An APB transfer may start in the first apb_clk cycle after any reset ends; the
-slave holds apb_pready low until it can complete the transfer. A request from
-before a reset is never carried out after it.
+An APB transfer may start in the first apb_clk cycle after any reset ends. After
+core_rst_n the slave holds apb_pready low until the core has left reset, and
+then carries the transfer out. A request from before a reset is never carried
+out after it.
 
 APB
 ---
@@ -355,6 +396,7 @@ STATUS
 Bit    Name             Access  Function
 =====  ===============  ======  ========================================================
 0      IDLE             RO      no frame is open and no row is in the block or at the port
+                                (rows that open no frame are ignored and leave IDLE at 1)
 1      FRAME_ACTIVE     RO      a frame is open
 8      SYNC_ERROR       W1C     a sync error has occurred
 9      FIFO_OVERFLOW    W1C     the sensor port's FIFO was full and a word was lost
@@ -362,9 +404,14 @@ Bit    Name             Access  Function
 =====  ===============  ======  ========================================================
 
 A FIFO overflow can only happen if rx_clk runs faster than the specification
-allows. The row that lost a word is dropped as a sync error. A slower rx_clk
-only leaves gaps between the words that reach the core, and a row with gaps is
-corrected and sent like any other.
+allows. The row that lost a word is dropped as a sync error. After a lost word
+the rest of that row still updates offsets, each column from a later word of
+its lane, so those offsets are wrong until they settle again or the table is
+reloaded.
+
+rx_clk may run slower than specified or stop between words. That only leaves
+gaps between the words that reach the core, and a row with gaps is corrected
+and sent like any other (see Output for the latency bound and out_frame_end).
 
 IDLE is not tied to a particular cycle after a row's last beat or a frame's
 end. It reads 1 only when no frame is open and no row or table access is in
@@ -376,7 +423,8 @@ Requests that meet
 ===============================================  ==========================================
 Case                                             Outcome
 ===============================================  ==========================================
-Register write in the cycle a frame opens        the frame keeps the old value
+Register write near a frame-start code           the whole frame takes the old or the new
+                                                 value (see Rows and frames)
 OFFSET access while ENABLE is 1 or IDLE is 0     PSLVERR, nothing changes
 ENABLE cleared during a frame                    the frame runs to its end
 OFFSET access and a frame-start code             cannot meet: with ENABLE 0 no frame opens
@@ -388,6 +436,8 @@ Table write                                      read-modify-write of one offset
                                                  finished before the access ends
 Table write and core_rst_n                       PSLVERR, the word holds the old or the new
                                                  value
+False code word ahead of a row code              one sync error, and the row is taken except
+                                                 as in Known limitations
 Each reset in mid-transfer                       see Resets
 ===============================================  ==========================================
 
@@ -395,26 +445,54 @@ Known limitations
 -----------------
 
 **A false code word just ahead of a real one.** A lane takes the word after
-0xFFF, 0x000, 0x000 as a code word wherever it searches. A real code window is
-lost when such a false code word comes in the same cycle as the earliest lane's
-real code word or in the four cycles before it, because the real code words
-then join the false window, or come during the skip that follows it (a single
-cycle before lock). The lanes that are late by up to three words can lose theirs the
-same way. The false window counts as one sync error, and the lost code words
-add none. Before lock this can happen in any words, and after lock only in the
-blanking words that follow the skip. If the lost row is a frame start, its
-frame is lost as well. A sensor that sends 0x000 in the seven words ahead of
-each preamble never shows this.
+0xFFF, 0x000, 0x000 as a code word wherever it searches, in the blanking or in
+pixel words. A real code window is lost when such a false code word comes from
+three cycles before the earliest lane's real code word up to the close of the
+real window, because the real code words then join the false window. Before
+lock it is also lost when the false code word comes four cycles before, which
+puts the earliest real code word in the one refused cycle after a sync-error
+window. The false window counts as one sync error. After lock the lost code
+words add none, since late lanes that form a window of their own fall in the
+guard and are dropped. Before lock such a window is a second sync error. If the
+false code word equals the row's code and comes on a lane whose real code word
+is the latest of the window, the window is good instead, and that lane's words
+are taken up to four words early, starting with its real preamble. After lock
+a row whose code word is also spoiled, and which comes in the guard of a false
+window in the blanking ahead of it, is dropped without a count and is missing
+from out_row. If the lost row is a frame start, its frame is lost as well. A
+sensor that sends 0x000 in the seven words ahead of each preamble never shows
+any of this.
 
 **A good code word in the pixel words after rx_rst_n.** If every lane's pixel
 words after a reset hold a preamble and the same row code (a uniform test
-pattern, for example), the window is good. It locks the link and starts a
-skip, which can hide the next frame start as in release 1.0.
+pattern, for example), the window is good. It locks the link, and the lanes
+then skip 256 words as after any good row code, which can hide the next frame
+start.
 
-Release 1.0
------------
+**A good code word in the pixel words of a spoiled row.** After lock the lanes
+search the pixel words of a row whose code window was a sync error, because
+these words fall in the guard. A preamble with the same good code word on every
+lane within four cycles is then taken as a code window.
 
-Release 1.0 differs in two points, which release 1.1 corrects.
+Earlier releases
+----------------
+
+Releases 1.1 and 1.0 differ from the above in two points of the sensor link.
+
+* After a good row code one skip covers all lanes, and a code word is taken
+  again only from 263 cycles after the first lane's code word. A frame-end
+  code word 4 to 6 words after the last pixel word is therefore refused, and
+  the frame stays open until the frame timeout or a frame-start code closes it
+  with a sync error.
+* After lock, a sync-error window is followed by the same skip, in which every
+  report is refused for 259 cycles after the window closes. A real row code
+  that comes after a false code word in the blanking is lost whole.
+
+With release 1.1 or 1.0, have the sensor send the frame-end code word 7 or more
+words after the last pixel word, and 0x000 in every blanking word ahead of each
+preamble.
+
+Release 1.0 differs in two further points.
 
 * FRAME_TIMEOUT 0 and 1 both give a timeout of 257 cycles, which is shorter
   than the least spacing of two row codes. Every frame then closes with a sync
@@ -425,7 +503,6 @@ Release 1.0 differs in two points, which release 1.1 corrects.
   locked. The skip ends 259 words after the window closes. When rx_rst_n ends
   while the sensor is sending a row and one lane's pixel words hold 0xFFF,
   0x000, 0x000, the resulting skip can swallow the next frame-start code and
-  its whole frame. With release 1.0, release
-  rx_rst_n only while the sensor sends no row, or have the sensor send no row
-  after the reset and its next frame-start code at least 523 rx_clk cycles
-  after rx_rst_n rises.
+  its whole frame. With release 1.0, release rx_rst_n only while the sensor
+  sends no row, or have the sensor send no row after the reset and its next
+  frame-start code at least 523 rx_clk cycles after rx_rst_n rises.

@@ -54,14 +54,19 @@ Sensor port
 
 Each rx_data pin goes straight into its capture flop, since the 150 ps to 650 ps
 input window leaves room for nothing else. Each lane then looks for the
-preamble and code word, but only between rows. The first lane's code word opens
-a four-cycle code window; every lane must report within it. A lane's words are
-delayed by three words less its own offset in the window, so all lanes leave
-the deskew aligned and at a fixed time after the window opens.
+preamble and code word, and after a good row code stops looking until its own
+256 pixel words have passed. The first lane's code word opens a four-cycle code
+window; every lane must report within it. A lane's words are delayed by three
+words less its own offset in the window, so all lanes leave the deskew aligned
+and at a fixed time after the window opens. Once the link is locked, the lanes
+go on looking after a sync-error window, because its row is unknown, and for
+the next 259 cycles only a good window is taken. The others are written to the
+FIFO as dropped windows, which frame control ignores, so that the verdict stays
+off the FIFO's write enable.
 
 The FIFO carries one entry per aligned word, tagged as a code, the first word,
-a middle word, the last word, a frame end or a sync error. It is 8 entries of
-195 bits. Its pointers cross in Gray code through two-flop synchronizers, and
+a middle word, the last word, a frame end, a sync error or a dropped window.
+It is 8 entries of 195 bits. Its pointers cross in Gray code through two-flop synchronizers, and
 an entry is read only once the synchronized write pointer shows it written. The
 core reads an entry in every cycle that one is present, so the FIFO holds only
 the pointer-synchronizer delay and the 100 ppm surplus, which the row blanking
