@@ -112,6 +112,12 @@ r31          make         --        --          --        --          0      24,
              of 925adfe,
              ECO route
              killed
+r40          ECO 1.2,     -459.6    -15,800     +0.6      --          0      24,993        release-1.2.rst
+             from
+             release
+             1.1 to
+             sign-off
+             (FAIL)
 ===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -173,3 +179,9 @@ beside release 1.0's sign-off. It rebuilt release 1.0 with the same DEF and
 netlist (router violations 0, area as release-1.0's), and the ECO's detailed
 route was killed for lack of memory after its first pass; its sign-off
 figures were not read into this table.
+r40 is release 1.2, the second functional ECO, on release 1.1's database
+rebuilt by make in r31's folder, at the content of commit 864b53b. Its figures
+are its sign-off run's (SIGNOFF FAIL: setup at SS and 42 slew misses in the
+copied cone, which the ECO stage does not repair yet); the TNS is sign-off's
+sum over the 60 missing endpoints; the overflow of its incremental global
+route was not read; its area is sign-off's cell area and the macros.

@@ -16,7 +16,11 @@ channel and the three row buffers east of them.
 
 Release 1.0 is signed off. Release 1.1, a functional ECO on its routed
 database, reads SIGNOFF PASS on its own configuration, with one item open
-(see Release 1.1).
+(see Release 1.1). Release 1.2, a second functional ECO on release 1.1's
+routed database, is laid out and reads SIGNOFF FAIL on its own configuration:
+its copied cone misses setup at SS by 459.6 ps and the slew limit on 42 pins,
+since the ECO stage has no timing repair yet (see Release 1.2). Both misses
+stand in signoff/pending.
 
 ## Release 1.0
 
@@ -93,6 +97,8 @@ those minutes at its pinned thread counts, so the 20-minute aim is met
 narrowly or missed by about a minute. With the bench of the release 1.1 copy
 added beside that chain, CI passed on 5aa5f84 in 18 min 25 s, while a
 release build was routing on the same machine, and on 1346c14 in 18 min 48 s.
+With release 1.2's bench added, CI passed on 59fd6fa in 30 min 33 s, while
+release 1.2's detailed route held 12 threads of the same machine.
 
 ## Release 1.1
 
@@ -100,7 +106,8 @@ Release 1.1 is release 1.0 with a functional ECO that corrects the two known
 limitations of its sensor interface: FRAME_TIMEOUT 0 and 1 now act as 2, and
 until the link locks after rx_rst_n a sync-error window is followed by no
 skip, so false preambles in a row's pixel words no longer hide the next frame
-start (doc/interface.rst, with release 1.0's behaviour as a note). Its own
+start (doc/interface.rst, whose Earlier releases section gives release 1.0's
+behaviour). Its own
 sign-off configuration (signoff/lacebark_cce_eco.toml, the same limits) reads
 **SIGNOFF PASS (30 checks)** on the ECO database, `signoff run --release` on
 the same build reads SIGNOFF PASS (31 checks, the record among them), and
@@ -144,11 +151,54 @@ content of commit cd72331.
   patched RTL, that they change nothing at the ports. Release 1.0's survivor
   109 is caught by the patched bench.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with a second functional ECO (eco/release-1.2.patch
+after eco/release-1.1.patch, on release 1.1's routed database). It mends two
+faults of the sensor link and times scan_en in the shift mode
+(doc/interface.rst, Sensor link, Known limitations and Earlier releases; the
+integration notes, Port budgets). The record is runs/release-1.2.rst; its
+figures are from run r40 on the content of commit 864b53b, in a build
+folder where release 1.0 came from r31's make and release 1.1 was rebuilt by
+make at that content.
+
+- Each lane is searched again right after its own 256 pixel words, so a
+  frame-end code word 4 to 6 words after the last pixel word is taken. After
+  lock, a sync-error window starts a 259-cycle guard in which only a good
+  window is taken, so a row code after a false code word in the blanking is
+  taken. The shift mode no longer holds scan_en by case analysis.
+- The patched copy's bench passes 17 of 17 items (in CI as `make eco2-bench`);
+  with release 1.1's RTL the same bench fails 3 of them (end_code, false_code
+  and the changed reset_rx expectation). Three [[fault]] entries, one for each
+  part undone, make it fail. Sign-off's mutants: 4 survivors, the same four
+  mutations as release 1.0's survivors 11, 24, 102 and 109, and
+  `make eco2-proofs` proves them again with the patched RTL.
+- `make eco2-cone`: 116 changed registers and 18 new, 498 cone cells, 410 old
+  gates swept. The ECO stage places every new cell within 2.5 um of its
+  target with all other cells where they were; the detailed route ends with
+  no violation after two reruns for pins without access points (DRT-1231),
+  and the clock trees and fill keep release 1.1's wires and places.
+- Sign-off (signoff/lacebark_cce_eco2.toml, the same limits): **SIGNOFF
+  FAIL**, 28 checks pass, slack and electrical fail. Setup at SS misses by
+  459.6 ps on 60 of 28,312 endpoints, all from the rx capture flops through
+  the new cone to the FIFO's tag and nibble bits, and 42 pins of the cone are
+  over the 320 ps slew limit. The cone is copied as synthesis mapped it, and
+  the ECO stage repairs no timing. frozen, goals, equiv, rtl, drc, lvs,
+  crossings, clocks, power, ir and hold pass. Both misses stand in
+  signoff/pending.
+- Own checks on the ECO database pass: core_clk 334.5 ps from the pin, skew
+  64.9 ps; rx_clk 184.6 ps (SS) and 93.0 ps (FF), lane skew 0.5 ps, all-lane
+  skew 5.8 and 7.1 ps; utilization 52.5% placed; SLVT 12.7%; reset X and scan
+  shift through all 16 chains.
+- Open: timing repair of the cone (a repair step in the ECO stage, then the
+  detailed route and sign-off again); the one-run item of release 1.1 now
+  also covers release 1.2.
+
 ## Building and testing
 
 The test command is `make test` (what `.ci/run` calls). It runs the model's tests,
 the occupancy study and the case check, `signoff run --only lock,design,bench`,
-`signoff run --only coverage` and `signoff run --only mutants` on the RTL, the same bench on the release 1.1 copy (`make eco-bench`), the flow through detailed placement with
+`signoff run --only coverage` and `signoff run --only mutants` on the RTL, the same bench on the release 1.1 and 1.2 copies (`make eco-bench`, `make eco2-bench`), the flow through detailed placement with
 the scan chains stitched, the floorplan and chain checks and the placed slack
 (`make placed-timing`) on the placed database, and `signoff run --early` on it.
 
@@ -167,12 +217,13 @@ the scan chains stitched, the floorplan and chain checks and the placed slack
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow on to the GDS; `cts` ends with the clock-slew check at TT, and `eco` swaps cell flavours on the routed block |
 | `make views` | hand-off views in build/views: GDS, netlist, SPEF, SDC of each mode with the tree propagated, LEF abstract, a Liberty model per corner, the pin table and the per-lane rx_clk report, with the models' clock insertion and the pins checked |
 | `make pin-order` | doc/pin_order.rst from the routed database |
-| `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks, then `make eco-signoff` |
+| `make signoff` | the flow to GDS, the views, the full `signoff run` and the own checks, then `make eco-signoff` and `make eco2-signoff` |
 | `make eco-picture` | the layout picture of release 1.1 (runs/routed-1.1.png) |
 | `make eco-proofs` | release 1.0's proofs for the surviving mutants, read with the patched RTL |
 | `make eco-bench` | the patched copy's model tests and `signoff run --only lock,design,bench` on signoff/lacebark_cce_eco.toml |
 | `make eco-cone` | the changed registers and the cells of their cones, from the resynthesized patched copy and the routed block |
 | `make eco-patch`, `make eco-layout`, `make eco-views`, `make eco-paths`, `make eco-signoff` | the ECO stage on release 1.0's routed database (the patch and its global route, then the detailed route, fill and GDS), its views by the same rule, the worst paths through the new cells and rerouted nets before and after, and its sign-off with the own checks |
+| `make eco2-bench`, `make eco2-proofs`, `make eco2-cone`, `make eco2-patch`, `make eco2-layout`, `make eco2-views`, `make eco2-paths`, `make eco2-signoff`, `make eco2-picture` | the same for release 1.2 (eco/release-1.1.patch, then eco/release-1.2.patch) on release 1.1's routed database, in build/eco2, with signoff/lacebark_cce_eco2.toml; the layout targets first build release 1.1's |
 | `make own-checks` | core_clk insertion (from the pin, and from the driving cell's input) and skew, per-lane rx_clk arrivals and capture slack at SS and FF, utilization (placed, with the routed figure), aspect and SLVT share, the four-state reset simulation and the scan shift simulation |
 
 The project needs these tools as installed on the build machine: the `signoff`
