@@ -270,13 +270,32 @@ Not run, and open
   sessions above.
 * ``signoff run --release`` was not run: release-1.1-one-run and the two
   misses above are open.
-* Timing repair of the cone. On the patch stage's database, with parasitics
-  estimated from placement, the setup WNS reads -426.6 ps; repair_design and
-  repair_timing in one trial session (every cell repairable) reached +1.7 ps
-  with 62 buffers, 291 cells resized (111 of them Vt swaps) and 19 buffers
-  removed. That trial also touched release 1.1's cells, which the frozen
-  placement does not allow, so the ECO stage needs a repair step limited to
-  the cone, followed by the detailed route and sign-off again.
+* Timing repair of the cone. Trial sessions on the patch stage's database,
+  timed at SS with parasitics estimated from placement (setup WNS -426.6 ps
+  there, against sign-off's -459.6 ps on the routed block), read:
+
+  - repair_design and repair_timing with every cell free: +1.7 ps, with 62
+    buffers, 291 cells resized (111 Vt swaps) and 19 buffers removed; it
+    changed release 1.1's cells too, which the frozen placement does not
+    allow.
+  - release 1.1's cells held by dont_touch, sizing, Vt and pin swaps only
+    (setup margin 40 ps): -61.7 ps.
+  - the same, then a second pass with split-load buffering and the cells free:
+    +13.2 ps, but 89 of release 1.1's cells resized, among them the hold
+    buffers on the capture flops' outputs (HB4xp67 to BUFx4).
+  - release 1.1's cells and their nets held, the cone's loads free: the
+    resizer stops with ODB-0370 or ODB-0373 (a pin of a held cell
+    disconnected, or a pin connected to a held net) in each move sequence
+    tried (with and without clone, unbuffer and pin swaps), and
+    repair_design with slew and cap margins stops with RSZ-3006.
+
+  The worst path spends 455 ps in release 1.1's cells (the capture flop, a
+  205 ps hold buffer, and two gates) before it enters the cone, so sizing the
+  cone alone does not close it. A repair stage that keeps release 1.1's cells
+  and reaches positive slack was not found in this session; it is the next
+  step, followed by the detailed route and sign-off again. The failed patch
+  runs of these trials removed r40's routed database from the build folder,
+  and ``make eco2-layout`` at 864b53b rebuilds it.
 * The review findings R12-2 and R12-3 (doc/design_review.rst) are documented
   and have no bench case.
 * One make signoff from an empty folder that rebuilds release 1.0 and both

@@ -190,9 +190,14 @@ make at that content.
   64.9 ps; rx_clk 184.6 ps (SS) and 93.0 ps (FF), lane skew 0.5 ps, all-lane
   skew 5.8 and 7.1 ps; utilization 52.5% placed; SLVT 12.7%; reset X and scan
   shift through all 16 chains.
-- Open: timing repair of the cone (a repair step in the ECO stage, then the
-  detailed route and sign-off again); the one-run item of release 1.1 now
-  also covers release 1.2.
+- Open: timing repair of the cone. In trial sessions on placement estimates
+  the resizer closed setup only by also resizing release 1.1's cells (among
+  them hold buffers after the rx capture flops), which the frozen placement
+  does not allow; with those cells held it reached -61.7 ps or stopped on
+  ODB-0370, ODB-0373 or RSZ-3006 (runs/release-1.2.rst, Not run, and open).
+  A repair step that keeps release 1.1's cells, then the detailed route and
+  sign-off again, is the next step. The one-run item of release 1.1 now also
+  covers release 1.2.
 
 ## Building and testing
 
