@@ -118,6 +118,15 @@ r40          ECO 1.2,     -459.6    -15,800     +0.6      --          0      24,
              1.1 to
              sign-off
              (FAIL)
+eco11-r      ECO 1.1      +5.2      0           +0.6      --          0      24,981        release-1.2.rst
+             rebuilt by
+             make after
+             eco_patch
+             fix
+repair-1     ECO 1.2      -426.6    -22,740     --        --          --     --            release-1.2.rst
+             patch,
+             repair
+             trials
 ===========  ===========  ========  ==========  ========  ==========  =====  ============  ================
 
 Area is cell and macro area, the macros being 14,603 um2. place-2 ran the old
@@ -185,3 +194,11 @@ are its sign-off run's (SIGNOFF FAIL: setup at SS and 42 slew misses in the
 copied cone, which the ECO stage does not repair yet); the TNS is sign-off's
 sum over the 60 missing endpoints; the overflow of its incremental global
 route was not read; its area is sign-off's cell area and the macros.
+eco11-r is ``make eco-layout`` of release 1.1 in the same folder after the
+sweep fix in eco_patch.tcl changed its stage key: its router counts and the
+SHA-1 sums of 6_final.odb, 6_final.def and 6_final.v equal those of the
+database it replaced, so its figures are r21's (it was not signed off again).
+repair-1 is the set of trial sessions that repaired release 1.2's cone on the
+patch stage's database, timed at SS with parasitics estimated from placement;
+its slack is before repair. No trial both met setup and kept release 1.1's
+cells unchanged (runs/release-1.2.rst, Not run, and open), and none was routed.

@@ -211,8 +211,9 @@ through two gates of release 1.1 and a hold buffer, and takes 810 ps more in
 16 cells of the cone, RVT X1 gates as synthesis mapped them, to the FIFO
 entry's tag bit. The cone is copied as synthesis mapped it, with no sizing,
 buffering or Vt swap, and the ECO stage has no timing repair: the 42 slew
-misses are the cone's nets that fan out to the FIFO entries' tag and nibble
-bits. Every other check passes, frozen (with the 18 new flops and 410 swept
+misses lie on nets that gained the cone's loads with no buffer, the worst
+(389.1 ps at eco_r12_92941_/B) on release 1.1's net eco_net_43087_, which the
+patch gave 7 new loads. Every other check passes, frozen (with the 18 new flops and 410 swept
 gates under except), goals, equiv, rtl, drc, lvs, crossings, clocks, power,
 ir and gatesim among them. The two misses stand in signoff/pending. The run
 wrote its figures to runs/signoff.csv with --record; since it did not pass,
@@ -272,7 +273,8 @@ Not run, and open
   misses above are open.
 * Timing repair of the cone. Trial sessions on the patch stage's database,
   timed at SS with parasitics estimated from placement (setup WNS -426.6 ps
-  there, against sign-off's -459.6 ps on the routed block), read:
+  and TNS -22,740 ps there, against sign-off's -459.6 ps on the routed
+  block), read:
 
   - repair_design and repair_timing with every cell free: +1.7 ps, with 62
     buffers, 291 cells resized (111 Vt swaps) and 19 buffers removed; it

@@ -17,7 +17,8 @@ channel and the three row buffers east of them.
 Release 1.0 is signed off. Release 1.1, a functional ECO on its routed
 database, reads SIGNOFF PASS on its own configuration, with one item open
 (see Release 1.1). Release 1.2, a second functional ECO on release 1.1's
-routed database, is laid out and reads SIGNOFF FAIL on its own configuration:
+routed database, is laid out and reads SIGNOFF FAIL on its own configuration
+(run r40, at the content of commit 864b53b):
 its copied cone misses setup at SS by 459.6 ps and the slew limit on 42 pins,
 since the ECO stage has no timing repair yet (see Release 1.2). Both misses
 stand in signoff/pending.
@@ -68,7 +69,7 @@ and its port-register window, core_clk insertion from the pin and skew,
 utilization, the clock-domain crossings, static IR drop, DRC and LVS, the
 flow from synthesis to the GDS through make with an ECO stage on the routed
 block, and the hand-off views with their checks (doc/integration.rst).
-signoff/pending has no sign-off row, since no check misses in release 1.0 or 1.1; its one row is the project's own open item of release 1.1 (below). The project's own checks
+signoff/pending has no sign-off row for release 1.0 or 1.1, since no check misses there. Its rows are the project's own open item of release 1.1 (below) and release 1.2's two misses, setup at SS and slew (see Release 1.2). The project's own checks
 (`make own-checks`, `make placed-timing`, the clock-slew check of the
 clock-tree stage and the views' clock and pin checks) were each seen to fail
 on a bad input.
@@ -190,6 +191,8 @@ make at that content.
   64.9 ps; rx_clk 184.6 ps (SS) and 93.0 ps (FF), lane skew 0.5 ps, all-lane
   skew 5.8 and 7.1 ps; utilization 52.5% placed; SLVT 12.7%; reset X and scan
   shift through all 16 chains.
+- runs/routed-1.2.png is release 1.2's routed block (r40, `make eco2-picture`),
+  the newest routed run.
 - Open: timing repair of the cone. In trial sessions on placement estimates
   the resizer closed setup only by also resizing release 1.1's cells (among
   them hold buffers after the rx capture flops), which the frozen placement
