@@ -212,7 +212,7 @@ through two gates of release 1.1 and a hold buffer, and takes 810 ps more in
 entry's tag bit. The cone is copied as synthesis mapped it, with no sizing,
 buffering or Vt swap, and the ECO stage has no timing repair: the 42 slew
 misses lie on nets that gained the cone's loads with no buffer, the worst
-(389.1 ps at eco_r12_92941_/B) on release 1.1's net eco_net_43087_, which the
+(389.1 ps at ``eco_r12_92941_/B``) on release 1.1's net ``eco_net_43087_``, which the
 patch gave 7 new loads. Every other check passes, frozen (with the 18 new flops and 410 swept
 gates under except), goals, equiv, rtl, drc, lvs, crossings, clocks, power,
 ir and gatesim among them. The two misses stand in signoff/pending. The run
