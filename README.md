@@ -99,7 +99,8 @@ narrowly or missed by about a minute. With the bench of the release 1.1 copy
 added beside that chain, CI passed on 5aa5f84 in 18 min 25 s, while a
 release build was routing on the same machine, and on 1346c14 in 18 min 48 s.
 With release 1.2's bench added, CI passed on 59fd6fa in 30 min 33 s, while
-release 1.2's detailed route held 12 threads of the same machine.
+release 1.2's detailed route held 12 threads of the same machine, and on
+d781d87 in 28 min 31 s with the machine otherwise idle.
 
 ## Release 1.1
 
