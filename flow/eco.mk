@@ -31,6 +31,15 @@ ECO_CONE_PREFIX :=
 # count, here the frozen detailed route's. The ECO's detailed route holds the
 # whole block, about 30 GB at 12 threads.
 ECO_CORES ?= 12
+# A later ECO repairs its cone's timing before the detailed route
+# (eco_repair.tcl), with its patched constraints and this setup margin in ps
+# over the placement estimate. Pins that an earlier build of the same layout
+# found without an access point (DRT-1231) lose their nets' wires ahead of the
+# first route attempt.
+ECO_REPAIR :=
+ECO_REPAIR_SETUP_MARGIN := 80
+ECO_REPAIR_HOLD_FLOOR := 30
+ECO_KNOWN_ACCESS_PINS :=
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(ECO_FLOW) FLOORPLAN_DIR=$(abspath $(FLOW_OUTLINE)) NUM_CORES=$(ECO_CORES)
@@ -41,10 +50,12 @@ ECO_SOURCE_KEY := $(call flow_hash,eco-source,$(ECO_INPUTS) flow/scripts/eco_sou
 ECO_RTL_KEY := $(shell python3 flow/scripts/eco_source.py $(ECO_PATCH_ARGS) --rtl-key)
 ECO_SYNTH_KEY := $(call flow_hash,$(ECO_RTL_KEY),flow/config.mk flow/scripts/synth_keep.tcl)
 ECO_CONE_KEY := $(call flow_hash,$(ECO_SYNTH_KEY) $(ECO_BASE_KEY),flow/scripts/eco_cone.py)
-ECO_PATCH_KEY := $(call flow_hash,$(ECO_CONE_KEY) $(ECO_CORES) $(ECO_CONE_PREFIX),flow/scripts/eco_patch.tcl \
-  $(if $(ECO_CONE_PREFIX),flow/scripts/eco_cone_prefix.py))
+ECO_PATCH_KEY := $(call flow_hash,$(ECO_CONE_KEY) $(ECO_CORES) $(ECO_CONE_PREFIX) \
+  $(if $(ECO_REPAIR),repair $(ECO_REPAIR_SETUP_MARGIN) $(ECO_REPAIR_HOLD_FLOOR)),flow/scripts/eco_patch.tcl \
+  $(if $(ECO_CONE_PREFIX),flow/scripts/eco_cone_prefix.py) $(if $(ECO_REPAIR),flow/scripts/eco_repair.tcl flow/scripts/eco_hold_survey.tcl $(ECO_PATCHES) flow/constraints/lacebark_cce.sdc))
 ECO_PATCH_CONE := $(if $(ECO_CONE_PREFIX),$(ECO_REPORTS)/cone_prefixed.json,$(ECO_CONE)/cone.json)
-ECO_LAYOUT_KEY := $(call flow_hash,$(ECO_PATCH_KEY),flow/scripts/eco_route.tcl flow/scripts/final_report_pre.tcl)
+ECO_LAYOUT_KEY := $(call flow_hash,$(ECO_PATCH_KEY),flow/scripts/eco_route.tcl flow/scripts/final_report_pre.tcl \
+  $(ECO_KNOWN_ACCESS_PINS))
 
 .PHONY: eco-source eco-synth eco-cone eco-patch eco-layout
 
@@ -93,6 +104,16 @@ $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY): | $(ECO_STAMPS)/cone-$(ECO_CONE_KEY) flow-
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_1_patch \
 	  ECO_CONE=$(abspath $(ECO_PATCH_CONE)) ECO_START=$(abspath $(ECO_BASE_RESULTS)/6_final.odb)
 	test -e $(ECO_RESULTS)/eco_1_grt.odb
+	$(if $(ECO_REPAIR),rm -f $(ECO_REPORTS)/eco_repair.log $(ECO_REPORTS)/eco_hold_survey.txt; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold_survey.tcl) RUN_LOG_NAME_STEM=eco_1_hold_survey \
+	    ECO_START=$(abspath $(ECO_BASE_RESULTS)/6_final.odb) ECO_REPAIR_SDC=$(abspath $(ECO_SDC)) \
+	    ECO_HOLD_SURVEY=$(abspath $(ECO_REPORTS)/eco_hold_survey.txt); \
+	  test -s $(ECO_REPORTS)/eco_hold_survey.txt && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_1_repair \
+	    ECO_CONE=$(abspath $(ECO_PATCH_CONE)) ECO_REPAIR_SDC=$(abspath $(ECO_SDC)) \
+	    ECO_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) ECO_REPAIR_HOLD_FLOOR=$(ECO_REPAIR_HOLD_FLOOR) \
+	    ECO_HOLD_SURVEY=$(abspath $(ECO_REPORTS)/eco_hold_survey.txt); \
+	  grep -q "fill cells back" $(ECO_REPORTS)/eco_repair.log)
 	touch $@
 
 # A detailed route that stops on a pin without an access point (DRT-1231) is
@@ -104,7 +125,7 @@ ECO_ACCESS_PINS := $(ECO_REPORTS)/eco_access_pins.txt
 $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY) flow-outline
 	rm -f $(ECO_STAMPS)/layout-* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_* $(ECO_ACCESS_PINS) \
 	  $(ECO_LOGS)/eco_2_route_*.log
-	touch $(ECO_ACCESS_PINS)
+	$(if $(ECO_KNOWN_ACCESS_PINS),grep -v '^#' $(ECO_KNOWN_ACCESS_PINS) > $(ECO_ACCESS_PINS),touch $(ECO_ACCESS_PINS))
 	for attempt in 1 2 3 4; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=eco_2_route \
 	    ECO_ACCESS_PINS=$(abspath $(ECO_ACCESS_PINS)); \
@@ -196,7 +217,8 @@ eco-picture: eco-layout
 # Release 1.2 on release 1.1's routed block. Its layout targets first build
 # release 1.1's, which the second make reads as its base.
 ECO2 = $(MAKE) --no-print-directory ECO_PATCHES="eco/release-1.1.patch eco/release-1.2.patch" ECO_WORK=build/eco2 \
-  ECO_NAME=eco2 ECO_CONE_PREFIX=r12 ECO_LABEL=release-1.2 ECO_BASE_LABEL=release-1.1 ECO_BASE_RESULTS=$(ECO_RESULTS) \
+  ECO_NAME=eco2 ECO_CONE_PREFIX=r12 ECO_REPAIR=1 \
+  ECO_KNOWN_ACCESS_PINS=eco/release-1.2.access-pins ECO_LABEL=release-1.2 ECO_BASE_LABEL=release-1.1 ECO_BASE_RESULTS=$(ECO_RESULTS) \
   ECO_BASE_KEY=$(ECO_LAYOUT_KEY) ECO_BASE_STAMP=$(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY) \
   ECO_SIGNOFF_CONFIG=signoff/lacebark_cce_eco2.toml ECO_SDC=build/eco2/src/flow/constraints/lacebark_cce.sdc \
   ECO_PICTURE=runs/routed-1.2.png ECO_PROOFS="$(ECO2_PROOFS)"
