@@ -39,6 +39,10 @@ ECO_CORES ?= 12
 ECO_REPAIR :=
 ECO_REPAIR_SETUP_MARGIN := 80
 ECO_REPAIR_HOLD_FLOOR := 30
+# Setup margin in ps of the last Vt swaps on the routed block (eco_fix.tcl),
+# on paths through the gates named here
+ECO_FIX_SETUP_MARGIN := 20
+ECO_FIX_THROUGH := eco_$(ECO_CONE_PREFIX)_*
 ECO_KNOWN_ACCESS_PINS :=
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -56,14 +60,19 @@ ECO_PATCH_KEY := $(call flow_hash,$(ECO_CONE_KEY) $(ECO_CORES) $(ECO_CONE_PREFIX
 ECO_PATCH_CONE := $(if $(ECO_CONE_PREFIX),$(ECO_REPORTS)/cone_prefixed.json,$(ECO_CONE)/cone.json)
 ECO_LAYOUT_KEY := $(call flow_hash,$(ECO_PATCH_KEY),flow/scripts/eco_route.tcl flow/scripts/final_report_pre.tcl \
   $(ECO_KNOWN_ACCESS_PINS))
+ECO_FIX_KEY := $(call flow_hash,$(ECO_LAYOUT_KEY) $(ECO_FIX_SETUP_MARGIN) $(ECO_REPAIR_HOLD_FLOOR) $(ECO_FIX_THROUGH),\
+  flow/scripts/eco_fix.tcl flow/scripts/eco_hold_survey.tcl)
+# The routed block that the views and sign-off read
+ECO_FINAL := $(if $(ECO_REPAIR),eco-fix,eco-layout)
 
-.PHONY: eco-source eco-synth eco-cone eco-patch eco-layout
+.PHONY: eco-source eco-synth eco-cone eco-patch eco-layout eco-fix
 
 eco-source: $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY)
 eco-synth: $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY)
 eco-cone: $(ECO_STAMPS)/cone-$(ECO_CONE_KEY)
 eco-patch: $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY)
 eco-layout: $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY)
+eco-fix: $(ECO_STAMPS)/fix-$(ECO_FIX_KEY)
 
 # The patched copy, with a design file that names its sources
 $(ECO_STAMPS)/source-$(ECO_SOURCE_KEY):
@@ -123,8 +132,8 @@ ECO_LOGS := $(ECO_FLOW)/logs/asap7/lacebark_cce/base
 ECO_ACCESS_PINS := $(ECO_REPORTS)/eco_access_pins.txt
 
 $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY) flow-outline
-	rm -f $(ECO_STAMPS)/layout-* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_* $(ECO_ACCESS_PINS) \
-	  $(ECO_LOGS)/eco_2_route_*.log
+	rm -f $(ECO_STAMPS)/layout-* $(ECO_STAMPS)/fix-* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_* \
+	  $(ECO_RESULTS)/eco_2_routed.* $(ECO_ACCESS_PINS) $(ECO_LOGS)/eco_2_route_*.log
 	$(if $(ECO_KNOWN_ACCESS_PINS),grep -v '^#' $(ECO_KNOWN_ACCESS_PINS) > $(ECO_ACCESS_PINS),touch $(ECO_ACCESS_PINS))
 	for attempt in 1 2 3 4; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=eco_2_route \
@@ -142,6 +151,30 @@ $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY) f
 	test -e $(ECO_RESULTS)/6_final.gds
 	touch $@
 
+# Setup paths through the cone that the route left short of the margin get
+# faster gates by Vt swaps in place, guarded by a hold survey of the routed
+# block, and fill, the final report and the GDS are made again. The routed
+# database and its SPEF are kept as eco_2_routed.*, so that the stage always
+# starts from the route.
+$(ECO_STAMPS)/fix-$(ECO_FIX_KEY): | $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY) flow-outline
+	rm -f $(ECO_STAMPS)/fix-* $(ECO_REPORTS)/eco_fix.log $(ECO_REPORTS)/eco_fix_hold_survey.txt
+	test -e $(ECO_RESULTS)/eco_2_routed.odb || { cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/eco_2_routed.odb && \
+	  cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_2_routed.spef; }
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_hold_survey.tcl) RUN_LOG_NAME_STEM=eco_3_hold_survey \
+	  ECO_START=$(abspath $(ECO_RESULTS)/eco_2_routed.odb) ECO_REPAIR_SDC=$(abspath $(ECO_SDC)) \
+	  ECO_HOLD_SURVEY=$(abspath $(ECO_REPORTS)/eco_fix_hold_survey.txt)
+	test -s $(ECO_REPORTS)/eco_fix_hold_survey.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_fix.tcl) RUN_LOG_NAME_STEM=eco_3_fix \
+	  ECO_REPAIR_SDC=$(abspath $(ECO_SDC)) ECO_HOLD_SURVEY=$(abspath $(ECO_REPORTS)/eco_fix_hold_survey.txt) \
+	  ECO_REPAIR_HOLD_FLOOR=$(ECO_REPAIR_HOLD_FLOOR) ECO_FIX_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) \
+	  ECO_FIX_THROUGH='$(ECO_FIX_THROUGH)'
+	grep -q "^after" $(ECO_REPORTS)/eco_fix.log
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	test -e $(ECO_RESULTS)/6_final.gds
+	touch $@
+
 # Hand-off views, by the same rule as release 1.0's
 ECO_VIEWS := $(ECO_WORK)/views
 
@@ -149,7 +182,7 @@ ECO_VIEWS := $(ECO_WORK)/views
 
 # The pin table must come out as committed for release 1.0, below its two
 # header lines, which name the database
-eco-views: eco-layout
+eco-views: $(ECO_FINAL)
 	$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) FLOW_VIEWS=$(ECO_VIEWS) FLOW_SDC=$(ECO_SDC)
 	tail -n +3 doc/pin_order.rst > $(ECO_VIEWS)/checks/pin_order_release.body
 	tail -n +3 $(ECO_VIEWS)/pin_order.rst | cmp - $(ECO_VIEWS)/checks/pin_order_release.body
@@ -158,7 +191,7 @@ eco-views: eco-layout
 # Worst paths through the new cells and every rerouted net, before and after, at SS and FF
 ECO_PATHS := $(ECO_WORK)/paths
 
-eco-paths: eco-layout
+eco-paths: $(ECO_FINAL)
 	rm -rf $(ECO_PATHS) && mkdir -p $(ECO_PATHS)
 	openroad -python -exit flow/scripts/eco_rerouted.py $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
 	  --nets $(ECO_PATHS)/rerouted_nets.txt --cells $(ECO_PATHS)/new_cells.txt
@@ -178,7 +211,7 @@ eco-bench: eco-source
 	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(ECO_NAME)-bench
 
-eco-own-checks: eco-layout
+eco-own-checks: $(ECO_FINAL)
 	$(MAKE) --no-print-directory -k own-checks FLOW_RESULTS=$(ECO_RESULTS) OWN_PLACED=$(FLOW_RESULTS)/3_place.odb \
 	  OWN_OUT=build/signoff/$(ECO_NAME)-own OWN_SDC=$(ECO_SDC)
 
@@ -208,7 +241,7 @@ ECO_PICTURE := runs/routed-1.1.png
 
 .PHONY: eco-picture
 
-eco-picture: eco-layout
+eco-picture: $(ECO_FINAL)
 	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(ECO_WORK)/routed.def openroad -no_splash -exit flow/scripts/picture.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LAYERS="OUTLINE M3 M4 M5 M6" PICTURE_DEF=$(ECO_WORK)/routed.def \
 	  PICTURE_PNG=$(ECO_WORK)/routed.png klayout -zz -r flow/scripts/picture.py
@@ -225,7 +258,7 @@ ECO2 = $(MAKE) --no-print-directory ECO_PATCHES="eco/release-1.1.patch eco/relea
 # Release 1.2's survivors 11, 25, 104 and 111 are release 1.0's 11, 24, 102
 # and 109, and release 1.0's 98 is caught.
 ECO2_PROOFS := mutant_11 mutant_24 mutant_102 mutant_109
-ECO2_LAYOUT_TARGETS := eco2-cone eco2-patch eco2-layout eco2-views eco2-paths eco2-own-checks eco2-signoff eco2-picture
+ECO2_LAYOUT_TARGETS := eco2-cone eco2-patch eco2-layout eco2-fix eco2-views eco2-paths eco2-own-checks eco2-signoff eco2-picture
 
 .PHONY: eco2-source eco2-synth eco2-bench eco2-proofs $(ECO2_LAYOUT_TARGETS)
 

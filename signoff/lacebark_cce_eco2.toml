@@ -91,10 +91,11 @@ except = [
   "place10676", "place7841", "place8496", "place8565", "place8566", "place8567",
   "place8568", "place8569",
 ]
-reason = "release 1.2 adds the registers u_sensor.u_window.guard, u_sensor.u_window.window_guarded and u_sensor.u_window.lane_waiting[0..15] on rx_clk leaves of the existing tree, and sweeps the 410 gates of the old take, skip and tag cones that drive nothing after the patch; every other cell, and the clock tree, stay where release 1.1 put them"
+reason = "release 1.2 adds the registers u_sensor.u_window.guard, u_sensor.u_window.window_guarded and u_sensor.u_window.lane_waiting[0..15] on rx_clk leaves of the existing tree, and sweeps the 410 gates of the old take, skip and tag cones that drive nothing after the patch; every other cell, and the clock tree, stay where release 1.1 put them; the timing repair before the detailed route adds buffers on nets that reach the cone and gives 43 gates of release 1.1 ahead of the cone a faster Vt in place, with the same pins"
 
 # Bounds from the cone report (make eco2-cone) and the patch stage's global
-# route, set before the detailed route: 498 cone cells and 18 registers; up to
+# route, set before the first detailed route (r40), which the timing repair's
+# 65 buffers and 935 nets stay within: 498 cone cells and 18 registers; up to
 # three fill cells in each of the 410 gaps that the sweep opens, and up to two
 # pieces of fill beside each new cell, where it splits a run of fill; about
 # 100 antenna diodes. Removed: the 410 swept gates and up to four fill cells
