@@ -120,10 +120,10 @@ from the same core_clk edge for the flops of all three clocks, so the tester
 must pulse the three clock pins together. Releases 1.0 and 1.1 hold scan_en at
 1 in shift and at 0 in func, so their sign-off times no path from it. The
 timing models of every release are written in func mode, with scan_en at 0, so
-they have no scan_en arc. On release 1.2's routed block (run r40), with the
+they have no scan_en arc. On release 1.2's routed block (run r42), with the
 shift mode's 3 ns input delay, scan_en reaches its latest pin,
-u_sensor.g_lane[15].u_lane.capture[11]/SE, 1,373.6 ps after the port at SS,
-with 5,347.0 ps of setup slack, and its least hold slack is 25.2 ps at FF
+u_sensor.g_lane[15].u_lane.capture[11]/SE, 1,375.5 ps after the port at SS,
+with 5,345.3 ps of setup slack, and its least hold slack is 25.2 ps at FF
 (u_stat.g_group[0].g_sort.u_sort.g_stage[1].keys[33]/SE).
 
 The rx_data window is what the PHY must meet at the block's pins. A lane's

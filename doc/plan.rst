@@ -439,3 +439,14 @@ and FF, read as sign-off reads them. On full-9's routed block it ended at
 +6.0 ps of setup at SS and +0.8 ps of hold at FF, where the earlier stage had
 left -1.3 ps at the register that its hold step had moved to RVT. In full-10
 it settled in two passes at +5.2 ps and +0.6 ps, which sign-off read alike.
+
+A functional ECO copies the changed registers' cones into the routed block as
+synthesis mapped them, with every other cell locked. Release 1.1's cone met
+timing that way. Release 1.2's did not, since its 16 levels of RVT gates sit
+behind the rx capture flops' hold buffers, so its ECO stage repairs the cone
+on placement estimates before the detailed route. The cone's gates go to
+SLVT and are sized and buffered with release 1.1's cells held, and the gates
+of release 1.1 just ahead of the cone may take a faster Vt in place where a
+hold survey of the routed block at FF leaves them 30 ps. After the route, the
+same in-place Vt swap mends what is left, one gate a round on the worst path
+(runs/release-1.2-repair.rst).

@@ -118,6 +118,17 @@ r40          ECO 1.2,     -459.6    -15,800     +0.6      --          0      24,
              1.1 to
              sign-off
              (FAIL)
+r41          ECO 1.2      -7.8      -11.3       +0.4      --          0      25,001        release-1.2-repair.rst
+             with
+             repair,
+             to
+             sign-off
+             (FAIL)
+r42          r41 with     +5.1      0           +0.4      --          0      25,001        release-1.2-repair.rst
+             one Vt
+             swap,
+             sign-off
+             (PASS)
 eco11-r      ECO 1.1      +5.2      0           +0.6      --          0      24,981        release-1.2.rst
              rebuilt by
              make after
@@ -194,6 +205,11 @@ are its sign-off run's (SIGNOFF FAIL: setup at SS and 42 slew misses in the
 copied cone, which the ECO stage does not repair yet); the TNS is sign-off's
 sum over the 60 missing endpoints; the overflow of its incremental global
 route was not read; its area is sign-off's cell area and the macros.
+r41 is release 1.2 laid out again with the timing repair before the
+detailed route (commit 53cda4f), and r42 is r41 after ``make eco2-fix``
+swapped one hold buffer to SLVT in place (commit 617ca72); both in r40's
+folder, with sign-off's figures as for r40. r41's sign-off also failed on
+r40's slew row, which no longer failed and was then removed.
 eco11-r is ``make eco-layout`` of release 1.1 in the same folder after the
 sweep fix in eco_patch.tcl changed its stage key: its router counts and the
 SHA-1 sums of 6_final.odb, 6_final.def and 6_final.v equal those of the

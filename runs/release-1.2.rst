@@ -10,7 +10,8 @@ ECO on release 1.1's routed database, made by the rules of release 1.1's
 Its sign-off run (r40) reads **SIGNOFF FAIL**: the copied cone misses
 setup at SS by 459.6 ps and the slew limit on 42 pins, because the ECO stage
 has no timing repair yet. Every other check passes, and so do the own checks.
-Both misses stand in signoff/pending.
+The timing repair that followed, and the runs r41 and r42 after which
+release 1.2 signed off, are recorded in runs/release-1.2-repair.rst.
 
 The faults
 ----------
@@ -294,10 +295,10 @@ Not run, and open
   The worst path spends 455 ps in release 1.1's cells (the capture flop, a
   205 ps hold buffer, and two gates) before it enters the cone, so sizing the
   cone alone does not close it. A repair stage that keeps release 1.1's cells
-  and reaches positive slack was not found in this session; it is the next
-  step, followed by the detailed route and sign-off again. The failed patch
-  runs of these trials removed r40's routed database from the build folder,
-  and ``make eco2-layout`` at 864b53b rebuilds it.
+  and reaches positive slack was not found in these trials. The stage that
+  did is in runs/release-1.2-repair.rst. The failed patch runs of these
+  trials removed r40's routed database from the build folder, and
+  ``make eco2-layout`` at 864b53b rebuilds it.
 * The review findings R12-2 and R12-3 (doc/design_review.rst) are documented
   and have no bench case.
 * One make signoff from an empty folder that rebuilds release 1.0 and both
@@ -312,7 +313,8 @@ Check                                       Result
 Release 1.1 rebuilt after eco_patch.tcl     make eco-layout: same violation counts, same sums of
 changed                                     6_final.odb, 6_final.def and 6_final.v
 Sign-off of release 1.2                     r40: SIGNOFF FAIL (28 checks pass; slack: setup at SS
-                                            -459.6 ps; electrical: 42 slew misses)
+                                            -459.6 ps; electrical: 42 slew misses); after the
+                                            repair, r42: SIGNOFF PASS (runs/release-1.2-repair.rst)
 Bench of the patched copy                   17 of 17 items (``make eco2-bench``, in CI)
 New bench on release 1.1's RTL              14 of 17 (end_code, false_code, reset_rx seed 8 fail)
 Each part undone in the patched copy        [[fault]] entries: the bench fails on all three

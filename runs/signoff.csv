@@ -29,3 +29,18 @@ lacebark_cce-eco,setup_slack_ns,0.00518
 lacebark_cce-eco,synth_cells,56312
 lacebark_cce-eco,timed_endpoints,57193
 lacebark_cce-eco,wire_length_um,655539
+lacebark_cce-eco2,bench_pixels_per_cycle,16
+lacebark_cce-eco2,bench_row_latency_cycles,42
+lacebark_cce-eco2,cell_area_um2,10397.1
+lacebark_cce-eco2,core_area_um2,45486.1
+lacebark_cce-eco2,die_area_um2,47032.2
+lacebark_cce-eco2,excepted_endpoints,1150
+lacebark_cce-eco2,exceptions,12
+lacebark_cce-eco2,hold_slack_ns,0.000412
+lacebark_cce-eco2,max_delays_ns,1
+lacebark_cce-eco2,period_ns,1
+lacebark_cce-eco2,power_mw,86.5505
+lacebark_cce-eco2,setup_slack_ns,0.00513
+lacebark_cce-eco2,synth_cells,56234
+lacebark_cce-eco2,timed_endpoints,70768
+lacebark_cce-eco2,wire_length_um,666103

@@ -17,11 +17,10 @@ channel and the three row buffers east of them.
 Release 1.0 is signed off. Release 1.1, a functional ECO on its routed
 database, reads SIGNOFF PASS on its own configuration, with one item open
 (see Release 1.1). Release 1.2, a second functional ECO on release 1.1's
-routed database, is laid out and reads SIGNOFF FAIL on its own configuration
-(run r40, at the content of commit 864b53b):
-its copied cone misses setup at SS by 459.6 ps and the slew limit on 42 pins,
-since the ECO stage has no timing repair yet (see Release 1.2). Both misses
-stand in signoff/pending.
+routed database, reads SIGNOFF PASS on its own configuration (run r42, at the
+content of commit 617ca72), after a timing repair of its cone before the
+detailed route and one Vt swap on the routed block (see Release 1.2). The
+open item of release 1.1 covers it too.
 
 ## Release 1.0
 
@@ -69,7 +68,7 @@ and its port-register window, core_clk insertion from the pin and skew,
 utilization, the clock-domain crossings, static IR drop, DRC and LVS, the
 flow from synthesis to the GDS through make with an ECO stage on the routed
 block, and the hand-off views with their checks (doc/integration.rst).
-signoff/pending has no sign-off row for release 1.0 or 1.1, since no check misses there. Its rows are the project's own open item of release 1.1 (below) and release 1.2's two misses, setup at SS and slew (see Release 1.2). The project's own checks
+signoff/pending has no sign-off row, since no check misses in releases 1.0, 1.1 or 1.2. Its one row is the project's own open item of release 1.1 (below). The project's own checks
 (`make own-checks`, `make placed-timing`, the clock-slew check of the
 clock-tree stage and the views' clock and pin checks) were each seen to fail
 on a bad input.
@@ -159,10 +158,12 @@ Release 1.2 is release 1.1 with a second functional ECO (eco/release-1.2.patch
 after eco/release-1.1.patch, on release 1.1's routed database). It mends two
 faults of the sensor link and times scan_en in the shift mode
 (doc/interface.rst, Sensor link, Known limitations and Earlier releases; the
-integration notes, Port budgets). The record is runs/release-1.2.rst; its
-figures are from run r40 on the content of commit 864b53b, in a build
-folder where release 1.0 came from r31's make and release 1.1 was rebuilt by
-make at that content.
+integration notes, Port budgets). The records are runs/release-1.2.rst (the
+change, and the first layout r40, which missed setup and slew) and
+runs/release-1.2-repair.rst (the timing repair, r41 and r42). The figures
+below are from run r42 on the content of commit 617ca72, in the build folder
+of r40, where release 1.0 came from r31's make and release 1.1 was rebuilt by
+make.
 
 - Each lane is searched again right after its own 256 pixel words, so a
   frame-end code word 4 to 6 words after the last pixel word is taken. After
@@ -176,32 +177,34 @@ make at that content.
   mutations as release 1.0's survivors 11, 24, 102 and 109, and
   `make eco2-proofs` proves them again with the patched RTL.
 - `make eco2-cone`: 116 changed registers and 18 new, 498 cone cells, 410 old
-  gates swept. The ECO stage places every new cell within 2.5 um of its
-  target with all other cells where they were; the detailed route ends with
-  no violation after two reruns for pins without access points (DRT-1231),
-  and the clock trees and fill keep release 1.1's wires and places.
+  gates swept. `make eco2-patch` places every new cell within 2.5 um of its
+  target with all other cells where they were, then repairs the cone's timing
+  on placement estimates: the cone goes to SLVT, repair_design and
+  repair_timing size and buffer it with release 1.1's cells held, and 43 of
+  release 1.1's gates ahead of the cone take a faster Vt in place where a hold
+  survey of the routed block allows it (cone's worst setup -426.6 ps to
+  +33.2 ps on that estimate; 65 buffers). The detailed route ends clean in one
+  attempt (35 min), and the clock trees and fill keep release 1.1's wires and
+  places. `make eco2-fix` then swaps one hold buffer on the routed block to
+  SLVT in place, which took the two endpoints that r41 missed by 7.8 ps to
+  about +5 ps on the flow's SPEF.
 - Sign-off (signoff/lacebark_cce_eco2.toml, the same limits): **SIGNOFF
-  FAIL**, 28 checks pass, slack and electrical fail. Setup at SS misses by
-  459.6 ps on 60 of 28,312 endpoints, all from the rx capture flops through
-  the new cone to the FIFO's tag and nibble bits, and 42 pins of the cone are
-  over the 320 ps slew limit. The cone is copied as synthesis mapped it, and
-  the ECO stage repairs no timing. frozen, goals, equiv, rtl, drc, lvs,
-  crossings, clocks, power, ir and hold pass. Both misses stand in
-  signoff/pending.
-- Own checks on the ECO database pass: core_clk 334.5 ps from the pin, skew
-  64.9 ps; rx_clk 184.6 ps (SS) and 93.0 ps (FF), lane skew 0.5 ps, all-lane
-  skew 5.8 and 7.1 ps; utilization 52.5% placed; SLVT 12.7%; reset X and scan
-  shift through all 16 chains.
-- runs/routed-1.2.png is release 1.2's routed block (r40, `make eco2-picture`),
+  PASS**, 30 checks (antenna, rebuilt, levels and record not applicable).
+  Setup at SS +5.1 ps, TT +120.6 ps, FF +172.6 ps (shift SS +532.4 ps); hold
+  +5.0 ps at SS and +0.4 ps at FF. cells_added 581,
+  cells_removed 410, cells_resized 44 (Vt swaps in place), nets_rerouted 1631;
+  mutants 28 of 30, control 18 of 20; IR drop 1.55%; power 86.6 mW. The
+  figures are in runs/signoff.csv.
+- Own checks on the ECO database pass: core_clk 334.2 ps from the pin, skew
+  64.6 ps; rx_clk 184.5 ps (SS) and 92.7 ps (FF), lane skew 0.5 and 0.6 ps,
+  all-lane skew 5.6 and 6.6 ps; utilization 52.5% placed; SLVT 13.4%; reset X
+  and scan shift through all 16 chains. `make eco2-views` passes with the pin
+  table equal to release 1.0's.
+- runs/routed-1.2.png is release 1.2's routed block (r42, `make eco2-picture`),
   the newest routed run.
-- Open: timing repair of the cone. In trial sessions on placement estimates
-  the resizer closed setup only by also resizing release 1.1's cells (among
-  them hold buffers after the rx capture flops), which the frozen placement
-  does not allow; with those cells held it reached -61.7 ps or stopped on
-  ODB-0370, ODB-0373 or RSZ-3006 (runs/release-1.2.rst, Not run, and open).
-  A repair step that keeps release 1.1's cells, then the detailed route and
-  sign-off again, is the next step. The one-run item of release 1.1 now also
-  covers release 1.2.
+- Open: the one-run item of release 1.1 also covers release 1.2. The stages'
+  margins were not swept, and the cone's gates were not sized on the routed
+  block (runs/release-1.2-repair.rst).
 
 ## Building and testing
 
