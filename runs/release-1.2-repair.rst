@@ -162,4 +162,6 @@ Not run, and open
   and eco_repair.tcl and eco_route.tcl put the fill back with the same lines;
   they were left as they are, since a change to either script changes the
   layout's stage key and costs a new route.
-* ``make eco2-paths`` and ``signoff run --release`` were not run.
+* ``make eco2-paths`` was not run. ``signoff run --release`` on r42's
+  database, at commit 0eb9eed, reads SIGNOFF PASS (31 checks, the record
+  among them, which compares the figures with runs/signoff.csv).

@@ -99,7 +99,9 @@ added beside that chain, CI passed on 5aa5f84 in 18 min 25 s, while a
 release build was routing on the same machine, and on 1346c14 in 18 min 48 s.
 With release 1.2's bench added, CI passed on 59fd6fa in 30 min 33 s, while
 release 1.2's detailed route held 12 threads of the same machine, and on
-d781d87 in 28 min 31 s with the machine otherwise idle.
+d781d87 in 28 min 31 s with the machine otherwise idle. With the repair
+stages in the tree, CI passed on 0eb9eed in 32 min 22 s, beside release 1.2's
+`signoff run --release`.
 
 ## Release 1.1
 
@@ -194,7 +196,8 @@ make.
   +5.0 ps at SS and +0.4 ps at FF. cells_added 581,
   cells_removed 410, cells_resized 44 (Vt swaps in place), nets_rerouted 1631;
   mutants 28 of 30, control 18 of 20; IR drop 1.55%; power 86.6 mW. The
-  figures are in runs/signoff.csv.
+  figures are in runs/signoff.csv. `signoff run --release` on the same
+  database reads SIGNOFF PASS, 31 checks with the record among them.
 - Own checks on the ECO database pass: core_clk 334.2 ps from the pin, skew
   64.6 ps; rx_clk 184.5 ps (SS) and 92.7 ps (FF), lane skew 0.5 and 0.6 ps,
   all-lane skew 5.6 and 6.6 ps; utilization 52.5% placed; SLVT 13.4%; reset X
