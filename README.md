@@ -205,9 +205,12 @@ make.
   table equal to release 1.0's.
 - runs/routed-1.2.png is release 1.2's routed block (r42, `make eco2-picture`),
   the newest routed run.
-- Open: the one-run item of release 1.1 also covers release 1.2. The stages'
-  margins were not swept, and the cone's gates were not sized on the routed
-  block (runs/release-1.2-repair.rst).
+- Open: the one-run item of release 1.1 also covers release 1.2. The margin
+  is thin: +5.1 ps of setup at SS on the path from u_sensor.u_window.skipping
+  to u_sensor.u_fifo.storage[192], which is SLVT throughout, so only sizing
+  with a new detailed route would add to it. The stages' margins were not
+  swept, the cone's gates were not sized on the routed block, and
+  `make eco2-paths` was not run (runs/release-1.2-repair.rst).
 
 ## Building and testing
 
